@@ -1,0 +1,153 @@
+Privas-GMS plan
+===============
+
+Privas-GMS is one flat block, ``gms``, closed on ASAP7 at 1.002 GHz (period 0.998 ns). The behaviour at
+the ports is in the interface document. This plan gives the units, the pipeline that meets the
+interface's fixed timing, the memories, the clocks and resets, and the floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``gms_input``
+     - Port registers of the three muon streams, framing check, sector count, crossing start and tag
+   * - ``gms_rank``
+     - Quality remap and 13-bit sort key for the nine candidates of a sector
+   * - ``gms_scale``
+     - Overlap and endcap local phi to the global unit, by shift and add
+   * - ``gms_cancel``
+     - Window comparators in the sector and against the previous sector; drop decisions
+   * - ``gms_sort9``
+     - Sorting network on the nine candidates of a sector, best eight kept, four stages
+   * - ``gms_merge8``
+     - Merges two sorted lists of eight into the best eight, two stages
+   * - ``gms_merge_sched``
+     - Static schedule of the eleven merges of a crossing on ``NUM_MERGE`` units, list buffer
+   * - ``gms_extrap``
+     - Table lookups, vertex eta and phi, global phi
+   * - ``gms_iso``
+     - Bank reads, window sums, thresholds, slot checks
+   * - ``gms_calo_write``
+     - Calorimeter port registers, beat order check, bank writes, slot flags
+   * - ``gms_out``
+     - Output muon words, two per cycle
+   * - ``gms_readout``
+     - Two register stages of the readout bus
+   * - ``gms_ahb``
+     - AHB-Lite slave and the ``hclk`` registers
+   * - ``gms_bridge``
+     - Four-phase request and acknowledge between ``hclk`` and ``clk``
+   * - ``gms_config``
+     - Pending and active configuration, status, table access from the bridge
+   * - ``gms_clock_gate``, ``gms_sync``, ``gms_reset_sync``, ``gms_table_ram``, ``gms_calo_bank``
+     - Wrappers of the clock gate cell, synchronizers and memories
+
+Pipeline
+--------
+
+Edges are counted from edge 0, which samples the accepted ``mu_first``. Sector *s* is sampled at edge *s*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Step
+     - Edge
+     - Note
+   * - Port registers
+     - *s*
+     - ``gms_input``
+   * - Framing, crossing start
+     - *s* + 1
+     - the active configuration is copied at edge 1
+   * - Rank and scaling
+     - *s* + 2
+     - 
+   * - Cancellation
+     - *s* + 3 to *s* + 5
+     - the sector waits for the next sector's comparisons; sector 0 is presented again after sector 11
+   * - Sort
+     - four stages
+     - lists leave in the order of sectors 1 to 11, then 0
+   * - Merge
+     - two stages a merge
+     - eleven merges, the last result registered at edge 28
+   * - Extrapolation
+     - 29 + *i* to 31 + *i*
+     - muon *i* addresses both tables at edge 30 + *i*
+   * - Isolation
+     - 33 + 2 *i*, 34 + 2 *i*
+     - bank reads of muon *i*
+   * - Output
+     - 51 to 54
+     - pairs in cycles 52 to 55
+
+Merge schedule
+~~~~~~~~~~~~~~
+
+Sorted lists L0 to L11 arrive one a cycle. A merge whose inputs are both registered by edge *x* gives its
+result at edge *x* + 2. The reduction tree is fixed: six first-level merges of L0 and L1, L2 and L3, and
+so on; N0 of the first two results, N1 of the next two and N2 of the last two; P of N0 and N1; the final
+merge of P and N2. With the first list at edge *a*, the last list's path L11, (L10, L11), N2, final ends
+at edge *a* + 17, whatever ``NUM_MERGE`` is, and eleven merges need at most one issue a cycle on one unit.
+A larger ``NUM_MERGE`` spreads the same merges over more units and changes area, not timing.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+Every internal signal below is a register output unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``crossing_start``
+     - input, config
+     - combinational, high in cycle 1 of an accepted crossing; the active set is copied at edge 1 when
+       ``COMMIT.PENDING`` is 1
+   * - ``crossing_tag[1:0]``
+     - input, config
+     - 0, 1, 2, 0, ... for successive accepted crossings, valid with ``crossing_start``
+   * - ``mu_frame_error``
+     - input, config
+     - one-cycle pulse for each muon framing error
+   * - ``cfg_qremap[63:0]``, ``cfg_qmin[3:0]``, ``cfg_cancel_eta[5:0]``, ``cfg_cancel_phi[5:0]``
+     - config, rank and cancel
+     - active set, changed only at edge 1 of a crossing
+   * - ``final_valid``
+     - merge_sched, extrap
+     - high in cycle 29 of every accepted crossing
+   * - ``final_keep``
+     - merge_sched, extrap
+     - the crossing was not dropped
+   * - ``final_bx[11:0]``, ``final_tag[1:0]``
+     - merge_sched, extrap
+     - the crossing's ``mu_bx`` and tag
+   * - ``final_cand[383:0]``
+     - merge_sched, extrap
+     - muon *i* as received in bits [48 *i* + 47 : 48 *i*]
+   * - ``final_key[103:0]``
+     - merge_sched, extrap
+     - sort key of muon *i* in bits [13 *i* + 12 : 13 *i*], 0 for empty
+   * - ``final_pos[63:0]``
+     - merge_sched, extrap
+     - position of muon *i*
+   * - ``final_sphi[79:0]``
+     - merge_sched, extrap
+     - scaled phi of muon *i*, signed 10 bits
+
+Conventions in the RTL
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` domain logic uses the active-high synchronous reset ``rst`` from the reset distribution
+register. Control registers (valid bits, counters, state) are reset and are never behind a clock gate.
+Data registers are not reset and sit behind ``gms_clock_gate``, enabled by their stage valid, with the
+test enable on ``scan_en``. ``scan_en`` also forces every memory enable off.
