@@ -349,7 +349,8 @@ With both streams at one crossing every 25 cycles and consecutive beats, isolati
 a crossing is sampled between 53 cycles before and 10 cycles after that crossing's ``mu_first``. At 10
 cycles of lag, beat 20 sets the flag at edge 32, and the first read is at 33. At 53 cycles of lead, the
 beat 0 of the crossing four later clears the flag at edge 48, just after the last read. Outside this
-range every muon of the crossing gets isolation 0 and counts in ``ISO_MISS``.
+range the muons whose reads come after the clear or before the set get isolation 0 and count in
+``ISO_MISS``, muon 7 first on the lead side and muon 0 first on the lag side.
 
 Readout bus
 -----------
@@ -363,7 +364,7 @@ AHB-Lite slave
 The slave takes 32-bit transfers. A transfer starts when ``hsel``, ``hready`` and ``htrans[1]`` are high
 at an ``hclk`` edge. Its data phase gives OKAY with no wait state for the registers in the ``hclk``
 domain, and OKAY after wait states for registers and tables of the core domain, which are reached
-through the bridge (about six ``hclk`` cycles). An ERROR response takes two cycles, the first with
+through the bridge (four wait states for a register). An ERROR response takes two cycles, the first with
 ``hreadyout`` low. ``hrdata`` is 0 in every cycle except the last cycle of an OKAY read. IDLE and BUSY
 transfers get OKAY with no wait state.
 
