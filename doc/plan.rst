@@ -119,6 +119,10 @@ Every internal signal below is a register output unless it says otherwise.
    * - ``mu_frame_error``
      - input, config
      - one-cycle pulse for each muon framing error
+   * - ``frame_bx[11:0]``, ``frame_tag[1:0]``, ``frame_keep``
+     - input, merge_sched
+     - the current crossing's ``mu_bx``, tag and not-dropped flag, held until the next crossing starts;
+       the merge schedule samples them at edge 22
    * - ``cfg_qremap[63:0]``, ``cfg_qmin[3:0]``, ``cfg_cancel_eta[5:0]``, ``cfg_cancel_phi[5:0]``
      - config, rank and cancel
      - active set, changed only at edge 1 of a crossing
@@ -151,3 +155,58 @@ Conventions in the RTL
 register. Control registers (valid bits, counters, state) are reset and are never behind a clock gate.
 Data registers are not reset and sit behind ``gms_clock_gate``, enabled by their stage valid, with the
 test enable on ``scan_en``. ``scan_en`` also forces every memory enable off.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Instance
+     - Kit cell
+     - Use
+   * - ``u_extrap/u_eta_table``, ``u_extrap/u_phi_table``
+     - ``fakeram7_256x32``, 8.36 x 42.0 um
+     - One port. Eight lookups a crossing at edges 30 to 37; a bridge access takes any other cycle.
+   * - ``u_iso/u_bank0`` to ``u_bank3``
+     - ``fakeregfile_128x64``, 8.36 x 33.6 um
+     - Write port: one word a beat in each bank. Read port: 16 reads a crossing at edges 33 to 48.
+       Address {slot, row group, segment}.
+
+Each memory clock is gated by its access, and the bank's read and write clocks are gated apart.
+``scan_en`` forces every memory enable off. The kit gives the memories a typical timing view only, so
+they carry a 10% derate in every corner. Their simulation models are the project's own, because the
+kit's register file model has other ports.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, func
+     - Period, shift
+     - Domain
+   * - ``clk``
+     - 0.998 ns
+     - 10 ns
+     - everything but the bus slave
+   * - ``hclk``
+     - 5.0 ns
+     - 10 ns
+     - ``gms_ahb`` and the bus half of ``gms_bridge``
+
+The clocks are asynchronous in functional mode. Every signal between them passes the bridge: a
+four-phase request and acknowledge, each through a two-stage ``gms_sync``, with the address and data
+registers held stable while the request is up. The constraints bound each crossing by a maximum delay of
+one period of the faster clock.
+
+``rst_n`` passes ``gms_reset_sync``, two stages and one distribution register, and is then a
+synchronous reset of the control registers. ``hresetn`` is timed on ``hclk`` and needs no synchronizer,
+because AHB-Lite releases it in step with the clock. ``BRIDGE.CORE_RESET`` is the core reset
+synchronized into the ``hclk`` domain.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``gms_clock_gate``, one on each pipeline register
+bank, enabled by its stage valid, with the test enable on ``scan_en``. The readout stages are not gated.

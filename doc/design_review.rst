@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and who were given only
+the requirements and the plan. They worked concrete cases through it and reported the faults they could
+show. A second reading of the plan found six more cases (S1 to S6). Each row gives the failing case, its
+severity, the fix, and the test or run that covers it. Bench runs are named by their ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A threshold written during crossing N takes effect at the next ``mu_first`` while N is still in
+       isolation, so N is ranked with one set and isolated with another.
+     - medium
+     - Each crossing takes one snapshot. Rank and cancellation use the active set; isolation keeps
+       three threshold snapshots and each crossing carries its index.
+     - ``commit`` and ``workload``: writes at random times, crossings spaced 25 to 60 cycles
+   * - R2
+     - The slot is a 2-bit tag, so crossing N shares a slot with N - 4. Lost or late calorimeter data
+       gives N the sums of N - 4 or N + 4 silently.
+     - medium
+     - Both streams carry the 12-bit bunch-crossing number. A sum counts only from a complete slot that
+       holds the muon's own number; otherwise isolation is 0 and ``ISO_MISS`` counts.
+     - ``calo``: offset swept from -100 to +100 cycles, a suppressed crossing
+   * - R3
+     - ``rst_n`` released at beat 7 lets beat 20 mark a slot complete with rows 0 to 7 never written.
+     - medium
+     - The writer accepts only beats 0 to 20 in order with one ``calo_bx``, waits for beat 0 after a
+       reset or an error, and clears the flag one edge before the write of beat 0.
+     - ``calo``: release at each beat 1 to 20, dropped, repeated and out-of-range beats
+   * - R4
+     - Cancellation on the raw quality lets a candidate that the remap rejects drop a real muon.
+     - medium
+     - Cancellation uses the remapped quality, and an empty candidate never matches.
+     - ``ties``: non-monotonic remap with a minimum
+   * - R5
+     - Endcap eta in its own unit wraps to the other sign above 2.22.
+     - medium
+     - Every region sends eta in the global unit of 0.010875, 9 bits signed.
+     - ``geometry``: endcap eta 2.30 and 2.40 of both signs
+   * - R6
+     - Sector 0 presented again as sector 12 would reverse ties and could show sector 12 as the
+       source.
+     - low
+     - The second presentation only selects the phi shift. Payload and position keep sector 0.
+     - ``ties``: tie between sectors 0 and 5, duplicate between sectors 11 and 0
+   * - R7
+     - Vertex eta 215 needs row 28, which is never written, so isolation is unknown with ``gm_valid``
+       high.
+     - high
+     - Vertex eta is limited to -223 to 223, and rows outside 0 to 27 add 0 and are not read.
+     - ``geometry``: vertex eta -256, -224, -209, 208, 223, 255 at phi 0 and 575
+   * - R8
+     - A synchronizer on ``hresetn`` keeps the slave in reset for three cycles, so a write in the first
+       cycle after the release is dropped with OKAY.
+     - medium
+     - ``hresetn`` is a timed input on ``hclk`` with the bus budget and no synchronizer.
+     - ``resets``: NONSEQ write in the first cycle after the release, alone and with ``rst_n``
+   * - R9
+     - Three compare-exchange levels in one stage of the sorting network take about 1,084 ps at SS.
+     - high
+     - The sorting network has four stages of at most two levels, and a merge two stages of two.
+     - slow-corner timing after synthesis and placement (runs)
+   * - R10
+     - Wide supply shapes beside a reserved M6 or M7 track break spacing once the chip routes there.
+     - high
+     - M5 to M8 stacks are single cuts on minimum-width M6 and M7 pieces on free tracks, every reserved
+       track keeps room for a minimum-width wire, and the M5 strap pitch comes from the drop analysis.
+     - rule report, and the router's check on a copy with a wire on every reserved track (runs)
+   * - R11
+     - Sign-off adds ``power.macro_mw`` to the Liberty power, which already holds the SRAM clock pin
+       power, so the stated macro power would be counted twice.
+     - medium
+     - SRAM clocks are gated by access, and ``power.macro_mw`` is the stated figure less the Liberty
+       share at the workload.
+     - sign-off power on the ``workload`` run (runs)
+   * - R12
+     - Ungated readout registers arrive early against the gated majority and leave the port window.
+     - medium
+     - Port registers within 40 ps of the mean arrival at every corner.
+     - sign-off clocks check at SS, TT and FF (runs)
+   * - R13
+     - The cell table left out the list buffer, so the ``NUM_MERGE`` nearest 52,000 cells may differ.
+     - low
+     - The list buffer is counted, and ``NUM_MERGE`` is set from the first synthesis's count.
+     - first synthesis cell count by module (runs)
+   * - S1
+     - The calorimeter stream stops and the 12-bit number repeats 4,096 crossings later. The old slot is
+       still complete with the same number, so muons get stale sums.
+     - medium
+     - A slot's flag clears 200 cycles after its beat 0 is written unless a new beat 0 comes first.
+     - ``calo``: stream stopped, then a crossing with a stale slot's number
+   * - S2
+     - A clock trunk on a free track beside a reserved one gets a chip net at minimum spacing that no
+       block run sees, and its coupling shifts one branch of the tree.
+     - medium
+     - Trunk wires use only the middle one of the three free tracks, with the free tracks on both sides
+       empty. The rule script checks it.
+     - rule report after the clock tree (not built yet)
+   * - S3
+     - The plan's calorimeter lead or lag of three crossings leaves every muon without isolation.
+     - medium
+     - The interface states the range from the read edges: beat 0 between 53 cycles before and 10 after
+       the crossing's ``mu_first``.
+     - ``calo``: both ends and one cycle beyond each
+   * - S4
+     - The complete flag could read 1 in the cycle in which beat 20 is written, so a read of that word
+       gets the old word and counts.
+     - medium
+     - The flag is set by the edge that writes beat 20, and a read sees the flag as it was before its
+       own edge.
+     - ``calo``: a read of beat 20's word in each cycle around its write
+   * - S5
+     - The 64-bit quality remap needs two bus writes, and a crossing between them uses half of each.
+     - medium
+     - Writes go to a pending set. ``COMMIT`` marks it, and the next accepted ``mu_first`` copies the
+       whole set.
+     - ``commit``: two remap writes with crossings between and no commit, then a commit
+   * - S6
+     - A window of four rows has no centre row, so the RTL, the model and the users may place it
+       differently.
+     - low
+     - The first row is ((vertex eta + 232) >> 4) - 2, and the columns are *c* - 1 to *c* + 1 mod 36.
+     - ``geometry``: vertex eta 0 and 15 with energy only in row 12 or 16
