@@ -1,7 +1,7 @@
 // Global muon sorter top
 
 module gms #(
-  parameter NUM_MERGE = 2
+  parameter NUM_MERGE = 1
 ) (
   input  wire         clk,
   input  wire         rst_n,
