@@ -210,3 +210,88 @@ synchronized into the ``hclk`` domain.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``gms_clock_gate``, one on each pipeline register
 bank, enabled by its stage valid, with the test enable on ``scan_en``. The readout stages are not gated.
+
+Floorplan
+---------
+
+The outline is 1.4 wide to 1 tall and is sized from the synthesized netlist. The core holds the cell
+area, without the padding of the yield rules, and the six macros at 48% utilization. A margin of two
+rows above and below the core and ten sites on each side keeps the pins clear of the supply straps.
+For the netlist of run S2 (6,911.1 um2 of cells and 1,825.8 um2 of macros once logic that drives
+nothing is removed), this gives a core of 159.948 x 113.940 um and a die of 161.028 x 115.020 um.
+The die size is recomputed by ``flow/floorplan.tcl`` at each synthesis, so these figures move with
+the netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Pins
+   * - West
+     - Muon streams, on M4, spread over the whole edge
+   * - North
+     - Calorimeter stream on M5: control east of the readout band, then each bank's 64 data bits above
+       that bank; ``ro_out``
+   * - East
+     - Sorted muons, on M4, spread over the whole edge
+   * - South
+     - ``ro_in``, ``clk`` and ``rst_n`` beside the band, the AHB-Lite port east of it, scan ports west
+       of it, all on M5
+
+The data flow runs west to east, so the sorter (input, rank, cancellation, sort and merge) lies west
+of the readout band and the extrapolation, isolation and output units east of it. The band's x is
+chosen so that both sides have the same density, then moved west until the bank pairs fit east of
+it. Bit *n* of ``ro_in`` and ``ro_out`` share one x, two M5 tracks apart. The first register stage of
+the bus is confined to a region at the south end of the band and the second to one at the north end,
+so that the wire across the block runs a full cycle from register to register.
+
+The four banks sit flush with the north edge of the core, under the calorimeter pins, and the two
+tables flush with the south edge, between the AHB-Lite pins and the east edge. Each pair is mirrored
+(``MY`` and ``R0``) so that the pin edges of both macros face one 10 um channel, which gives room for
+the write and read buffers and about five hold buffers on each input. Rows stop 1 um beside and two
+rows above and below each macro. Tap cells are placed every 25 um, and every point of a row lies
+within 30 um of a tap.
+
+Yield rules
+~~~~~~~~~~~
+
+``flow/setup_rules.tcl`` applies the three rules over the kit at run time, in every stage:
+
+- Every fourth M6 and M7 track (phase 0 of 4) is reserved for the chip. The track grid omits it, and an
+  obstruction of minimum wire width covers it, so that every shape of the block keeps minimum spacing
+  to a chip wire there.
+- The clock trunk takes the middle one of the three free tracks (phase 2). Signal wires stay off
+  the free tracks on each side of a trunk wire (phases 1 and 3), so that a chip net on the next
+  reserved track is still two pitches from the trunk and the trunk keeps double spacing on both sides.
+- Every cell with five or more signal pins (273 masters, scan flops, full adders and compound gates
+  among them) gets one empty site on each side.
+
+Power grid
+~~~~~~~~~~
+
+The rails on M1 and M2 are joined to vertical M5 straps, 0.216 um wide, with each net every 8.192 um.
+These join an M8 and M9 mesh of 1.6 um straps, with each net every 5.4 um on M8 and every 10.8 um on
+M9. On every layer the two nets alternate. The M9 straps are the block's supply pins. M6 and M7 carry no wide supply shape, because it would break
+spacing to a reserved track. Each crossing of an M5 and an M8 strap of one net gets one stack of
+single cuts with short minimum-width M6 and M7 pieces on phase 1 or 3 tracks. A macro grid of M5
+straps reaches the macros' M4 supply pins.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the south edge beside the band. A buffer at the pin drives a wire to the root buffer
+at the centre of the core, and from there an H-tree of four levels halves the core into sixteen
+regions, with a ``BUFx12f`` at the centre of each. The trunk, from the pin to the sixteen taps, is
+routed on M6 and M7 only, at minimum width, on phase 2 tracks. Below each tap and each clock gate the
+tree builder clusters the registers on the lower layers. The SRAM clock pins are taken off the tree
+while it is built and join the register tree afterwards, so that the memories are clocked with the
+registers instead of ahead of them. ``hclk`` gets a tree of its own.
+
+Scan
+~~~~
+
+Every flop is replaced by its scan twin after the floorplan, and sixteen chains of near-equal length
+are stitched by location after global placement. Chains 0 to 14 hold the ``clk`` flops and chain 15
+the ``hclk`` flops, so that no chain changes clock domain. The ASAP7 scan flop has only an inverted
+output, so a chain inverts at every flop it passes. ``scan_en`` forces every memory enable off.

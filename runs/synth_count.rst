@@ -116,3 +116,37 @@ Cells by module at ``NUM_MERGE`` = 1 (run S1-1, written by ``scripts/synth_cells
 The sorting network, the cancellation comparators and the merge path hold two thirds of the cells, as
 the requirements' risk list expects. The count is 21% over the owner's estimate of 52,000 and inside the
 locked ceiling of 104,000.
+
+Logic that drives nothing
+-------------------------
+
+Synthesis keeps the hierarchy, so it cannot remove logic whose module output is left open by the
+parent. The floorplan stage removes it (``eliminate_dead_logic``). Run S2 synthesized the RTL of commit
+efa3344 again at ``NUM_MERGE`` = 1 and gave the same 63,134 cells. The floorplan then removed 11,274
+of them and added 278 tie cells, leaving 52,131 instances, macros, taps excluded. The removed cells
+by instance, from the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cells removed
+   * - ``u_sort9``
+     - 3,514
+   * - ``u_merge_sched``
+     - 2,943
+   * - ``u_merge_sched/g_unit[0].u_merge``
+     - 2,191
+   * - ``u_cancel``
+     - 1,296
+   * - ``u_input``
+     - 896
+   * - ``u_rank``
+     - 432
+   * - ``u_extrap``
+     - 2
+
+Most are the ninth output of each sorted list, which no merge reads, and candidate fields that no
+later unit uses. The value of ``NUM_MERGE`` nearest 52,000 cells stays 1 on either count. A second
+unit adds 6,203 cells before removal (S1-2 against S1-1) and at most that after it, while one unit is
+already within 131 cells of the estimate.

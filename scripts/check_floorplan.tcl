@@ -1,0 +1,344 @@
+# Floorplan and scan check
+
+set check_dir $::env(CHECK_DIR)
+set project_dir $::env(PROJECT_DIR)
+set failures 0
+proc result {name ok detail} {
+    global failures
+    if {$ok} {
+        puts "PASS $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr failures
+    }
+}
+proc microns {value} {
+    return [expr {$value / 1000.0}]
+}
+proc box_area {master} {
+    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# Read the synthesized netlist's area
+puts "check_floorplan: reading $check_dir/1_synth.odb"
+set synth_db [odb::dbDatabase_create]
+odb::read_db $synth_db $check_dir/1_synth.odb
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[[$synth_db getChip] getBlock] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macro_area [expr {$macro_area + [box_area [$inst getMaster]]}]
+    } else {
+        set cell_area [expr {$cell_area + [box_area [$inst getMaster]]}]
+    }
+}
+odb::dbDatabase_destroy $synth_db
+
+# Read the placed design
+puts "check_floorplan: reading $check_dir/3_place.odb"
+read_db $check_dir/3_place.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Utilization and outline
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+result utilization [expr {abs($utilization - 0.48) <= 0.005}] \
+    [format "%.2f%% of the core from the synthesized netlist, padding not counted (target 48%%)" [expr {100 * $utilization}]]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+result outline [expr {$aspect >= 1.39 && $aspect <= 1.41}] [format "die %.3f x %.3f um, aspect %.4f" \
+    [microns [$die dx]] [microns [$die dy]] $aspect]
+
+# Readout band from the pins
+proc pin_box {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        return ""
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]]
+        }
+    }
+    return ""
+}
+proc edge_of {box} {
+    global die
+    lassign $box x0 y0 x1 y1
+    if {$x0 <= [$die xMin]} { return west }
+    if {$x1 >= [$die xMax]} { return east }
+    if {$y0 <= [$die yMin]} { return south }
+    if {$y1 >= [$die yMax]} { return north }
+    return inside
+}
+proc bus_names {pattern} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            lappend names [$bterm getName]
+        }
+    }
+    return [lsort -dictionary $names]
+}
+set readout_x {}
+foreach name [bus_names {ro_in\[*\]}] {
+    lappend readout_x [lindex [pin_box $name] 0]
+}
+set band_x0 [tcl::mathfunc::min {*}$readout_x]
+set band_x1 [tcl::mathfunc::max {*}$readout_x]
+puts [format "check_floorplan: readout band %.2f to %.2f um" [microns $band_x0] [microns $band_x1]]
+
+# Pin sides, layers and order
+proc check_group {label patterns edge layer {from ""} {to ""}} {
+    set names {}
+    foreach pattern $patterns {
+        lappend names {*}[bus_names $pattern]
+    }
+    set bad {}
+    set last ""
+    set order_ok 1
+    foreach pattern $patterns {
+        set last ""
+        foreach name [bus_names $pattern] {
+            set box [pin_box $name]
+            if {$box eq "" || [edge_of $box] ne $edge || [lindex $box 4] ne $layer} {
+                lappend bad $name
+                continue
+            }
+            set along [expr {$edge in {west east} ? [lindex $box 1] : [lindex $box 0]}]
+            if {$from ne "" && ($along < $from || $along > $to)} {
+                lappend bad $name
+            }
+            if {$last ne "" && $along <= $last} {
+                set order_ok 0
+            }
+            set last $along
+        }
+    }
+    result pins_$label [expr {[llength $names] && ![llength $bad] && $order_ok}] \
+        "[llength $names] pins on the $edge edge ($layer), [llength $bad] misplaced, bit 0 nearest the south-west corner: [expr {$order_ok ? "yes" : "no"}]"
+}
+check_group muons {mu_b_data* mu_o_data* mu_e_data* mu_valid mu_first mu_bx*} west M4
+check_group sorted {gm_muon0* gm_muon1* gm_valid gm_first gm_bx*} east M4
+check_group calorimeter {calo_data* calo_valid calo_beat* calo_bx*} north M5 $band_x1 [$die xMax]
+check_group readout_in {ro_in*} south M5
+check_group readout_out {ro_out*} north M5
+check_group ahb {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata*} south M5 $band_x1 [$die xMax]
+check_group scan {scan_en scan_in* scan_out*} south M5 [$die xMin] $band_x0
+check_group clock {clk rst_n} south M5 [expr {$band_x0 - 5000}] $band_x0
+set misaligned 0
+foreach name [bus_names {ro_in\[*\]}] {
+    regsub {ro_in} $name ro_out partner
+    if {[lindex [pin_box $name] 0] != [lindex [pin_box $partner] 0]} {
+        incr misaligned
+    }
+}
+result pins_readout_aligned [expr {!$misaligned}] "$misaligned ro_in bits lack an ro_out bit at the same x"
+
+# Macro places and orientations
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [list [[$inst getBBox] xMin] $inst]
+        }
+    }
+    return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
+}
+foreach {label master_name edge} {banks fakeregfile_128x64 north tables fakeram7_256x32 south} {
+    set macros [macros_of $master_name]
+    set problems {}
+    foreach {west east} $macros {
+        if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
+            lappend problems "[$west getName] [$west getOrient] and [$east getName] [$east getOrient] do not face one channel"
+        }
+    }
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$box xMin] < $band_x1} {
+            lappend problems "[$inst getName] lies west of the band's east end"
+        }
+        set gap [expr {$edge eq "north" ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]
+        if {$gap < 0 || $gap > 48} {
+            lappend problems "[$inst getName] is [microns $gap] um from the $edge edge of the core"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend problems "[$inst getName] is not fixed"
+        }
+    }
+    result macros_$label [expr {[llength $macros] && [llength $macros] % 2 == 0 && ![llength $problems]}] \
+        "[llength $macros] $master_name in MY and R0 pairs along the $edge edge east of the band[expr {[llength $problems] ? ": [join $problems {; }]" : ""}]"
+}
+
+# Keep-outs beside the macros
+set halo_x 1000
+set halo_y 540
+set intruders 0
+set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macro_boxes {
+        if {[$box xMax] > [$macro xMin] - $halo_x && [$box xMin] < [$macro xMax] + $halo_x &&
+            [$box yMax] > [$macro yMin] - $halo_y && [$box yMin] < [$macro yMax] + $halo_y} {
+            incr intruders
+        }
+    }
+}
+result keepouts [expr {!$intruders}] "$intruders cells inside the keep-out of 1.0 um beside and 0.54 um above and below each macro"
+
+# Scan chains
+set chains_file $check_dir/scan_chains.txt
+set leftover 0
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^DFF[HL]QN} $master_name]} {
+        incr leftover
+    } elseif {[string match {SDF*} $master_name]} {
+        incr scan_flops
+    }
+}
+result scan_swap [expr {!$leftover && $scan_flops}] "$scan_flops scan flops, $leftover flops without scan"
+if {[file exists $chains_file]} {
+    set chains {}
+    set current ""
+    set file [open $chains_file]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^chain (\d+) (\S+) scan_in (\S+) scan_out (\S+) length (\d+)} $line -> index clock scan_in scan_out length]} {
+            set current $index
+            dict set chains $index [dict create clock $clock scan_in $scan_in scan_out $scan_out length $length flops {}]
+        } elseif {[regexp {^  (\S+)$} $line -> name] && $current ne ""} {
+            dict with chains $current { lappend flops $name }
+        }
+    }
+    close $file
+    set broken {}
+    set lengths {}
+    set covered 0
+    dict for {index chain} $chains {
+        set net [[$block findBTerm [dict get $chain scan_in]] getNet]
+        set clocks {}
+        foreach name [dict get $chain flops] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || [[$inst findITerm SI] getNet] ne $net} {
+                lappend broken "chain $index at $name"
+                break
+            }
+            set net [[$inst findITerm QN] getNet]
+        }
+        if {[[$block findBTerm [dict get $chain scan_out]] getNet] ne $net} {
+            lappend broken "chain $index at [dict get $chain scan_out]"
+        }
+        dict lappend lengths [dict get $chain clock] [llength [dict get $chain flops]]
+        incr covered [llength [dict get $chain flops]]
+    }
+    result scan_chains [expr {[dict size $chains] == 16 && ![llength $broken] && $covered == $scan_flops}] \
+        "[dict size $chains] chains covering $covered of $scan_flops scan flops, traced from scan_in to scan_out[expr {[llength $broken] ? ", broken: [join $broken {, }]" : ""}]"
+    set spread_ok 1
+    set spread_text {}
+    dict for {clock values} $lengths {
+        set most [tcl::mathfunc::max {*}$values]
+        set least [tcl::mathfunc::min {*}$values]
+        if {[llength $values] > 1 && $most - $least > max(2, $most / 50)} {
+            set spread_ok 0
+        }
+        lappend spread_text "$clock [llength $values] chains of $least to $most"
+    }
+    result scan_balance $spread_ok [join $spread_text ", "]
+} else {
+    puts "check_floorplan: no scan chains stitched yet"
+}
+
+# Routing layers
+# Signals use M1 to M7, and M8 and M9 carry only supply, whose pins are the M9 straps.
+set top_signal 7
+set high_signal 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            set level [[$shape getTechLayer] getRoutingLevel]
+            if {$level > $top_signal} {
+                incr high_signal
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $top_signal} {
+                incr high_signal
+            }
+        }
+    }
+}
+set place_script [open $project_dir/flow/place.tcl]
+set place_text [read $place_script]
+close $place_script
+set layers_ok [regexp {set_routing_layers -signal M2-M7 -clock M4-M7} $place_text]
+result signal_layers [expr {!$high_signal && $layers_ok}] "$high_signal signal shapes above M7, flow limits signals to M2-M7: [expr {$layers_ok ? "yes" : "no"}]"
+set supply_pins {}
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                lappend supply_pins [[$box getTechLayer] getName]
+            }
+        }
+    }
+}
+set m8 0
+set wide {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set layer_name [[$box getTechLayer] getName]
+            if {$layer_name eq "M8"} {
+                incr m8
+            }
+            if {$layer_name in {M6 M7} && min([$box getDX], [$box getDY]) > [[$box getTechLayer] getWidth]} {
+                lappend wide $layer_name
+            }
+        }
+    }
+}
+set pin_layers [lsort -unique $supply_pins]
+result supply_layers [expr {$pin_layers eq "M9" && $m8 > 0 && ![llength $wide]}] \
+    "supply pins on $pin_layers, $m8 M8 straps, [llength $wide] supply shapes on M6 or M7 wider than a minimum wire"
+
+# Reserved tracks
+source $check_dir/rules/yield_rules.tcl
+set blocked 0
+set expected 0
+foreach layer_name $reserved_layers {
+    set data [dict get $reserved_tracks $layer_name]
+    incr expected [expr {([dict get $data count] - 1 - $reserved_phase) / $track_period + 1}]
+}
+foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] in $reserved_layers} {
+        incr blocked
+    }
+}
+result reserved_tracks [expr {$blocked == $expected}] "$blocked of $expected reserved M6 and M7 tracks held by obstructions"
+
+puts "check_floorplan: $failures failed"
+if {$failures} {
+    exit 1
+}
