@@ -217,8 +217,9 @@ Floorplan
 The outline is 1.4 wide to 1 tall and is sized from the synthesized netlist. The core holds the cell
 area, without the padding of the yield rules, and the six macros at 48% utilization. A margin of two
 rows above and below the core and ten sites on each side keeps the pins clear of the supply straps.
-For the netlist of run S2 (6,911.1 um2 of cells and 1,825.8 um2 of macros once logic that drives
-nothing is removed), this gives a core of 159.948 x 113.940 um and a die of 161.028 x 115.020 um.
+For the netlist of run S3 (7,024.1 um2 of cells and 1,825.8 um2 of macros once logic that drives
+nothing is removed), this gives a core of 160.704 x 114.480 um and a die of 161.784 x 115.560 um, at
+48.10% utilization.
 The die size is recomputed by ``flow/floorplan.tcl`` at each synthesis, so these figures move with
 the netlist.
 

@@ -89,3 +89,14 @@ sta::redirect_file_end
 
 write_db $build_dir/3_place.odb
 write_def $build_dir/3_place.def
+
+# Report functional timing as sign-off times it
+# Sign-off's functional mode holds scan_en at 0, which removes the scan enable's own paths.
+set_case_analysis 0 [get_ports scan_en]
+report_checks -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap input_pins fanout} -digits 1 > $build_dir/reports/place_func_paths.rpt
+sta::redirect_file_begin $build_dir/reports/place_func_summary.rpt
+puts "Functional timing at placement, scan_en held at 0, written by flow/place.tcl"
+report_worst_slack -max
+report_tns
+sta::redirect_file_end

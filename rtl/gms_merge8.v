@@ -43,33 +43,47 @@ module gms_merge8 (
     end
   endgenerate
 
-  // Keep the better of A[i] and B[7-i], which leaves the best eight as a bitonic list
-  wire [ROW-1:0] best;
+  // Keep the better of A[i] and B[7-i] and half-clean the result at distance 4
+  // The best eight form a bitonic list. The cleaner's compare is taken from four compares of
+  // the inputs, made beside the first ones, so that the stage has one compare in series.
+  wire [3*ROW-1:0] levels;
 
   generate
-    for (i = 0; i < 8; i = i + 1) begin : g_best
-      wire [WIDTH-1:0] own = list_a[WIDTH*i+WIDTH-1:WIDTH*i];
-      wire [WIDTH-1:0] other = list_b[WIDTH*(7-i)+WIDTH-1:WIDTH*(7-i)];
-      wire [20:0]      own_rank = {own[78:66], ~own[65:58]};
-      wire [20:0]      other_rank = {other[78:66], ~other[65:58]};
-      assign best[WIDTH*i+WIDTH-1:WIDTH*i] = (other_rank > own_rank) ? other : own;
+    for (i = 0; i < 4; i = i + 1) begin : g_first
+      wire [WIDTH-1:0] a_upper = list_a[WIDTH*i+WIDTH-1:WIDTH*i];
+      wire [WIDTH-1:0] b_upper = list_b[WIDTH*(7-i)+WIDTH-1:WIDTH*(7-i)];
+      wire [WIDTH-1:0] a_lower = list_a[WIDTH*(i+4)+WIDTH-1:WIDTH*(i+4)];
+      wire [WIDTH-1:0] b_lower = list_b[WIDTH*(3-i)+WIDTH-1:WIDTH*(3-i)];
+      wire [20:0]      a_upper_rank = {a_upper[78:66], ~a_upper[65:58]};
+      wire [20:0]      b_upper_rank = {b_upper[78:66], ~b_upper[65:58]};
+      wire [20:0]      a_lower_rank = {a_lower[78:66], ~a_lower[65:58]};
+      wire [20:0]      b_lower_rank = {b_lower[78:66], ~b_lower[65:58]};
+      wire             take_b_upper = (b_upper_rank > a_upper_rank);
+      wire             take_b_lower = (b_lower_rank > a_lower_rank);
+      wire             a_over_a = (a_lower_rank > a_upper_rank);
+      wire             a_over_b = (a_lower_rank > b_upper_rank);
+      wire             b_over_a = (b_lower_rank > a_upper_rank);
+      wire             b_over_b = (b_lower_rank > b_upper_rank);
+      wire             swap_a = take_b_upper ? a_over_b : a_over_a;
+      wire             swap_b = take_b_upper ? b_over_b : b_over_a;
+      wire             swap = take_b_lower ? swap_b : swap_a;
+      wire [WIDTH-1:0] upper = take_b_upper ? b_upper : a_upper;
+      wire [WIDTH-1:0] lower = take_b_lower ? b_lower : a_lower;
+      assign levels[WIDTH*i+WIDTH-1:WIDTH*i] = swap ? lower : upper;
+      assign levels[WIDTH*(i+4)+WIDTH-1:WIDTH*(i+4)] = swap ? upper : lower;
     end
   endgenerate
 
-  // Sort the bitonic list by half-cleaners at distance 4, 2 and 1
-  wire [4*ROW-1:0] levels;
-
-  assign levels[ROW-1:0] = best;
-
+  // Half-clean at distance 2 and 1
   generate
-    for (l = 0; l < 3; l = l + 1) begin : g_clean
+    for (l = 1; l < 3; l = l + 1) begin : g_clean
       localparam integer DISTANCE = 4 >> l;
       wire [ROW-1:0] clean_in;
 
       if (l == 1) begin : g_in_half
         assign clean_in = half;
       end else begin : g_in
-        assign clean_in = levels[ROW*l+ROW-1:ROW*l];
+        assign clean_in = levels[ROW*(l-1)+ROW-1:ROW*(l-1)];
       end
 
       for (i = 0; i < 8; i = i + 1) begin : g_position
@@ -79,8 +93,8 @@ module gms_merge8 (
           wire [20:0]      upper_rank = {upper[78:66], ~upper[65:58]};
           wire [20:0]      lower_rank = {lower[78:66], ~lower[65:58]};
           wire             swap = (lower_rank > upper_rank);
-          assign levels[ROW*(l+1)+WIDTH*i+WIDTH-1:ROW*(l+1)+WIDTH*i] = swap ? lower : upper;
-          assign levels[ROW*(l+1)+WIDTH*(i+DISTANCE)+WIDTH-1:ROW*(l+1)+WIDTH*(i+DISTANCE)] = swap ? upper : lower;
+          assign levels[ROW*l+WIDTH*i+WIDTH-1:ROW*l+WIDTH*i] = swap ? lower : upper;
+          assign levels[ROW*l+WIDTH*(i+DISTANCE)+WIDTH-1:ROW*l+WIDTH*(i+DISTANCE)] = swap ? upper : lower;
         end
       end
     end
@@ -110,11 +124,11 @@ module gms_merge8 (
   );
 
   always @(posedge half_clk) begin
-    half <= levels[2*ROW-1:ROW];
+    half <= levels[ROW-1:0];
   end
 
   always @(posedge out_clk) begin
-    merged <= levels[4*ROW-1:3*ROW];
+    merged <= levels[3*ROW-1:2*ROW];
   end
 
   // Split the merged list into fields

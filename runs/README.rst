@@ -1,0 +1,71 @@
+Runs
+====
+
+Each run below was made with the flow and RTL of the commit named, on 8 threads. WNS and TNS are
+setup at the SS corner with 5% OCV, 10% on the SRAMs and 30 ps uncertainty, estimated from placement
+until the tree is built. The functional figures hold ``scan_en`` at 0, as sign-off's functional
+mode does; the flow figures leave it free. Area is standard cells and macros as the placer reports it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS, ps
+     - TNS, ns
+     - Hold, ps
+     - Overflow
+     - DRC
+     - Area, um2
+     - Record
+   * - S1-1 to S1-3
+     - 6b90fea
+     - synthesis, ``NUM_MERGE`` 1 to 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10,306 to 12,229
+     - synth_count.rst
+   * - P1
+     - 6b90fea
+     - placement, ``NUM_MERGE`` = 2, flow scripts before 558a31e
+     - -105 (flow)
+     - -248.7
+     - not run
+     - not run
+     - not run
+     - 10,154
+     - placement.rst
+   * - S2, P2
+     - 558a31e, scan stitch of the parent
+     - placement, ``NUM_MERGE`` = 1
+     - -7.0 (flow)
+     - -0.085
+     - not run
+     - not run
+     - not run
+     - 9,624
+     - placement.rst
+   * - P3
+     - 558a31e
+     - placement, lockup latch in chain 15
+     - -20.5 (flow), -8.9 (functional)
+     - -1.215, -0.156
+     - not run
+     - not run
+     - not run
+     - 9,622
+     - placement.rst
+   * - S3, P4
+     - 558a31e with the merge change of the next commit
+     - placement
+     - -0.6 (flow), +37.5 (functional)
+     - -0.001, 0
+     - not run
+     - not run
+     - not run
+     - 9,714
+     - placement.rst
