@@ -27,7 +27,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 define stage
 	mkdir -p $(LOGS) $(REPORTS)
 	set -o pipefail; log=$(LOGS)/$(2)-$$(date +%Y%m%d-%H%M%S).log; ln -sf $$(basename $$log) $(LOGS)/$(2).log; \
-		BUILD_DIR=$(CURDIR)/$(BUILD) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+		BUILD_DIR=$(CURDIR)/$(BUILD) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) FLOW_CI=$(FLOW_CI) \
 		$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/$(1).tcl 2>&1 | tee $$log
 endef
 
@@ -94,7 +94,13 @@ early: $(BUILD)/3_place.odb
 flow-ci: synth check-constraints-bad floorplan place check-floorplan check-floorplan-bad early
 
 # Continuous integration
-ci: model-test cases bench flow-ci
+# Its own build folder, and placement without the timing-driven passes and setup repair
+FLOW_CI ?= 0
+
+ci:
+	$(MAKE) BUILD=build/ci FLOW_CI=1 model-test cases bench flow-ci
 
 clean:
 	rm -rf $(BUILD)
+
+include tb/bench.mk

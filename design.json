@@ -37,7 +37,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=random", "+test=ties", "+test=geometry", "+test=commit",
+                 "+test=calo", "+test=ahb", "+test=resets", "+test=reset_sweep", "+test=bridge"]
   },
   "spec": "doc/interface.rst",
   "model": "model/gms_model.py",

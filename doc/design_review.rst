@@ -21,82 +21,95 @@ severity, the fix, and the test or run that covers it. Bench runs are named by t
      - medium
      - Each crossing takes one snapshot. Rank and cancellation use the active set; isolation keeps
        three threshold snapshots and each crossing carries its index.
-     - ``commit`` and ``workload``: writes at random times, crossings spaced 25 to 60 cycles
+     - ``commit``: eight sets written at random times and committed against crossings spaced 25 to
+       60 cycles, some commits racing a ``mu_first``. ``workload``: a threshold written without a commit
+       during traffic changes nothing.
    * - R2
      - The slot is a 2-bit tag, so crossing N shares a slot with N - 4. Lost or late calorimeter data
        gives N the sums of N - 4 or N + 4 silently.
      - medium
      - Both streams carry the 12-bit bunch-crossing number. A sum counts only from a complete slot that
        holds the muon's own number; otherwise isolation is 0 and ``ISO_MISS`` counts.
-     - ``calo``: offset swept from -100 to +100 cycles, a suppressed crossing
+     - ``calo``: calorimeter lead swept from +100 to -100 cycles over 201 crossings, and a crossing
+       whose calorimeter data never comes
    * - R3
      - ``rst_n`` released at beat 7 lets beat 20 mark a slot complete with rows 0 to 7 never written.
      - medium
      - The writer accepts only beats 0 to 20 in order with one ``calo_bx``, waits for beat 0 after a
        reset or an error, and clears the flag one edge before the write of beat 0.
-     - ``calo``: release at each beat 1 to 20, dropped, repeated and out-of-range beats
+     - ``calo``: ``rst_n`` released at each beat 1 to 20, then a dropped, a repeated, an
+       out-of-range and a foreign beat, and a restart by beat 0
    * - R4
      - Cancellation on the raw quality lets a candidate that the remap rejects drop a real muon.
      - medium
      - Cancellation uses the remapped quality, and an empty candidate never matches.
-     - ``ties``: non-monotonic remap with a minimum
+     - ``ties``: remap of 15 to 1 with minimum 4, and a remap of 14 to 2 against a raw 5, each
+       with a candidate in the other's window
    * - R5
      - Endcap eta in its own unit wraps to the other sign above 2.22.
      - medium
      - Every region sends eta in the global unit of 0.010875, 9 bits signed.
-     - ``geometry``: endcap eta 2.30 and 2.40 of both signs
+     - ``geometry``: endcap eta 212 and 221 (2.30 and 2.40) of both signs, with an overlap
+       neighbour and a copy in the next sector
    * - R6
      - Sector 0 presented again as sector 12 would reverse ties and could show sector 12 as the
        source.
      - low
      - The second presentation only selects the phi shift. Payload and position keep sector 0.
-     - ``ties``: tie between sectors 0 and 5, duplicate between sectors 11 and 0
+     - ``ties``: equal keys in sectors 0 and 5, equal-quality duplicates between sectors 11 and 0
+       in each region, and every window comparator with the sector 11 and 0 pair
    * - R7
      - Vertex eta 215 needs row 28, which is never written, so isolation is unknown with ``gm_valid``
        high.
      - high
      - Vertex eta is limited to -223 to 223, and rows outside 0 to 27 add 0 and are not read.
-     - ``geometry``: vertex eta -256, -224, -209, 208, 223, 255 at phi 0 and 575
+     - ``geometry``: eta -256, -224, -209, 208, 223 and 255 with zero table offsets at vertex phi 0
+       and 575
    * - R8
      - A synchronizer on ``hresetn`` keeps the slave in reset for three cycles, so a write in the first
        cycle after the release is dropped with OKAY.
      - medium
      - ``hresetn`` is a timed input on ``hclk`` with the bus budget and no synchronizer.
-     - ``resets``: NONSEQ write in the first cycle after the release, alone and with ``rst_n``
+     - ``resets``: NONSEQ write in the first cycle after the ``hresetn`` release, alone and with
+       ``rst_n``, then read back. ``reset_sweep`` and ``bridge``: ``hresetn`` in each cycle of a core
+       access.
    * - R9
      - Three compare-exchange levels in one stage of the sorting network take about 1,084 ps at SS.
      - high
      - The sorting network has four stages of at most two levels, and a merge two stages of two.
-     - slow-corner timing after synthesis and placement (runs)
+     - setup at SS in runs S3 (synthesis) and P4 (placement)
    * - R10
      - Wide supply shapes beside a reserved M6 or M7 track break spacing once the chip routes there.
      - high
      - M5 to M8 stacks are single cuts on minimum-width M6 and M7 pieces on free tracks, every reserved
        track keeps room for a minimum-width wire, and the M5 strap pitch comes from the drop analysis.
-     - rule report, and the router's check on a copy with a wire on every reserved track (runs)
+     - rule report, and the router's check on a copy with a wire on every reserved track (no routed
+       run yet)
    * - R11
      - Sign-off adds ``power.macro_mw`` to the Liberty power, which already holds the SRAM clock pin
        power, so the stated macro power would be counted twice.
      - medium
      - SRAM clocks are gated by access, and ``power.macro_mw`` is the stated figure less the Liberty
        share at the workload.
-     - sign-off power on the ``workload`` run (runs)
+     - sign-off power on the ``workload`` run (no routed run yet)
    * - R12
      - Ungated readout registers arrive early against the gated majority and leave the port window.
      - medium
      - Port registers within 40 ps of the mean arrival at every corner.
-     - sign-off clocks check at SS, TT and FF (runs)
+     - sign-off clocks check at SS, TT and FF (no clock tree run yet)
    * - R13
      - The cell table left out the list buffer, so the ``NUM_MERGE`` nearest 52,000 cells may differ.
      - low
      - The list buffer is counted, and ``NUM_MERGE`` is set from the first synthesis's count.
-     - first synthesis cell count by module (runs)
+     - cell count by module in run S1-1
    * - S1
      - The calorimeter stream stops and the 12-bit number repeats 4,096 crossings later. The old slot is
        still complete with the same number, so muons get stale sums.
      - medium
      - A slot's flag clears 200 cycles after its beat 0 is written unless a new beat 0 comes first.
-     - ``calo``: stream stopped, then a crossing with a stale slot's number
+     - ``calo``: crossings of one slot's number 30, 120, 160 and 400 cycles after its beat 0, the
+       one at 160 with the clear between muons 4 and 5, and a stream stopped after the numbers 4092 to
+       3 whose last four numbers come again once every slot has timed out
    * - S2
      - A clock trunk on a free track beside a reserved one gets a chip net at minimum spacing that no
        block run sees, and its coupling shifts one branch of the tree.
@@ -109,23 +122,28 @@ severity, the fix, and the test or run that covers it. Bench runs are named by t
      - medium
      - The interface states the range from the read edges: beat 0 between 53 cycles before and 10 after
        the crossing's ``mu_first``.
-     - ``calo``: both ends and one cycle beyond each
+     - ``calo``: beat 0 at 53 and 54 cycles of lead and at 10 and 11 cycles of lag, with the
+       neighbouring crossings every 25 cycles
    * - S4
      - The complete flag could read 1 in the cycle in which beat 20 is written, so a read of that word
        gets the old word and counts.
      - medium
      - The flag is set by the edge that writes beat 20, and a read sees the flag as it was before its
        own edge.
-     - ``calo``: a read of beat 20's word in each cycle around its write
+     - ``calo``: beat 20 written 30 to 36 cycles after ``mu_first``, so that muons 0 and 1 read its
+       word from three cycles before its write to three after
    * - S5
      - The 64-bit quality remap needs two bus writes, and a crossing between them uses half of each.
      - medium
      - Writes go to a pending set. ``COMMIT`` marks it, and the next accepted ``mu_first`` copies the
        whole set.
-     - ``commit``: two remap writes with crossings between and no commit, then a commit
+     - ``commit``: crossings between the two remap writes, between the second write and the commit,
+       and after the commit. The case generator checks that a half-new or uncommitted set would change
+       their output.
    * - S6
      - A window of four rows has no centre row, so the RTL, the model and the users may place it
        differently.
      - low
      - The first row is ((vertex eta + 232) >> 4) - 2, and the columns are *c* - 1 to *c* + 1 mod 36.
-     - ``geometry``: vertex eta 0 and 15 with energy only in row 12 or 16
+     - ``geometry``: vertex eta 0 and 15 with energy only in row 12 or 16, and centre columns 0, 13
+       and 35 with energy in one column from *c* - 2 to *c* + 2

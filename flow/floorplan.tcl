@@ -299,7 +299,8 @@ foreach {name x y orientation} [lrange $macro_places 0 [expr {4 * [llength $bank
 # Clocks, reset and AHB-Lite, south
 place_group [bus rst_n] south [expr {$band_x0 - 1.2}] [expr {$band_x0 - 1.0}]
 place_group [bus clk] south [expr {$band_x0 - 0.6}] [expr {$band_x0 - 0.4}]
-place_group [lmap port $ahb_ports {get_name $port}] south $ahb_x0 $ahb_x1 4
+place_group [concat [bus hclk] [bus hresetn] [bus hsel] [bus {haddr[*]}] [bus {htrans[*]}] [bus hwrite] \
+    [bus {hsize[*]}] [bus hready] [bus {hwdata[*]}] [bus hreadyout] [bus hresp] [bus {hrdata[*]}]] south $ahb_x0 $ahb_x1 4
 
 # Scan, south and west of the band
 set scan_pins [concat [bus scan_en] [bus {scan_in[*]}] [bus {scan_out[*]}]]

@@ -19,7 +19,14 @@ set_wire_rc -clock -layer M5
 scan_swap
 
 # Place globally
-global_placement -timing_driven -density 0.62
+# CI sets FLOW_CI to check the flow and its constraints in a few minutes, without the timing-driven
+# passes and setup repair.
+set quick [expr {[info exists ::env(FLOW_CI)] && $::env(FLOW_CI)}]
+if {$quick} {
+    global_placement -density 0.62
+} else {
+    global_placement -timing_driven -density 0.62
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
@@ -30,7 +37,9 @@ estimate_parasitics -placement
 
 # Repair slew, capacitance, fanout and setup
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+if {!$quick} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+}
 
 # Place in detail
 detailed_placement

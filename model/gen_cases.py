@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gms_model as m  # noqa: E402
 
 PERIOD = 0.998
+DEFAULT_PERIOD = PERIOD
 HCLK = 5.0
 HCLK_PHASE = 0.2
 CORE_ACCESS_MAX = 10
@@ -41,6 +42,13 @@ GROUP_TABLE = 2
 
 class CaseError(Exception):
     """A case whose expected outcome the generator cannot pin down."""
+
+
+def use_core_period(period, access_max=10):
+    """Set the core clock period of the case being built, and the bus bound of a core access."""
+    global PERIOD, CORE_ACCESS_MAX
+    PERIOD = period
+    CORE_ACCESS_MAX = access_max
 
 
 def core_time(edge):
@@ -719,7 +727,7 @@ def config_regs(scenario, config, **fields):
 
 
 def commit(scenario, **fields):
-    scenario.write(m.ADDR_COMMIT, 1, **fields)
+    return scenario.write(m.ADDR_COMMIT, 1, **fields)
 
 
 # Runs
@@ -836,6 +844,89 @@ def place(slots, sector, region, index, **fields):
     slots[(sector, region, index)] = m.Candidate(**fields)
 
 
+# Cancellation comparators
+
+INNER_PAIRS = [((low, i), (low + 1, j)) for low in (m.BARREL, m.OVERLAP) for i in range(3) for j in range(3)]
+CROSS_PAIRS = [((region, i), (region, j)) for region in range(3) for i in range(3) for j in range(3)]
+SWEEP_WINDOWS = ((0, 0), (1, 2), (8, 4), (17, 30), (40, 9), (63, 50))
+SWEEP_ETAS = (-190, -60, 60, 190)
+# Two sectors a group, one empty sector between groups; layout 1 holds the sector 11 and 0 pair
+SWEEP_LAYOUTS = (((0, 1), (3, 4), (6, 7), (9, 10)), ((11, 0), (2, 3), (5, 6), (8, 9)))
+
+
+def local_phi_table():
+    table = {}
+    for region in (m.OVERLAP, m.ENDCAP):
+        for phi in range(-512, 512):
+            table.setdefault((region, m.scaled_phi(region, phi)), phi)
+    for phi in range(-512, 512):
+        table[(m.BARREL, phi)] = phi
+    return table
+
+
+def comparator_cases(window):
+    """(eta difference, phi difference, winner) of the pair; winner None where the pair must not match."""
+    eta_window, phi_window = window
+    return [(eta_window + 1, 0, None), (-eta_window - 1, 0, None),
+            (0, phi_window + 1, None), (0, -phi_window - 1, None),
+            (eta_window, -phi_window, "first"), (-eta_window, phi_window, "second"), (0, 0, "tie")]
+
+
+def comparator_sweep(rng):
+    """Crossings of up to four isolated pairs, each aimed at one window comparator.
+
+    A spurious match or a missed one drops a muon that the model keeps, or keeps one that it drops.
+    """
+    phis = local_phi_table()
+    tests = []
+    comparators = [("inner", pair) for pair in INNER_PAIRS] + [("cross", pair) for pair in CROSS_PAIRS]
+    for number, (kind, pair) in enumerate(comparators):
+        for case in range(7):
+            window = SWEEP_WINDOWS[(number + case) % len(SWEEP_WINDOWS)]
+            eta_step, phi_step, winner = comparator_cases(window)[case]
+            wrap = kind == "cross" and (number + case) % 4 == 0
+            tests.append((window, kind, pair, eta_step, phi_step, winner, wrap))
+    crossings = []
+    for window in SWEEP_WINDOWS:
+        wraps = [t for t in tests if t[0] == window and t[6]]
+        plain = [t for t in tests if t[0] == window and not t[6]]
+        while wraps or plain:
+            layout = 1 if wraps else 0
+            chosen = [wraps.pop(0)] if wraps else []
+            while len(chosen) < 4 and plain:
+                chosen.append(plain.pop(0))
+            slots = {}
+            for spot, test in enumerate(chosen):
+                place_pair(slots, phis, SWEEP_LAYOUTS[layout][spot], SWEEP_ETAS[spot], *test[1:6])
+            config = m.Config(cancel=window[0] | window[1] << 8)
+            crossings.append((config, sectors_from(rng, slots)))
+    return crossings
+
+
+def place_pair(slots, phis, sectors, eta, kind, pair, eta_step, phi_step, winner):
+    (first_region, first_index), (second_region, second_index) = pair
+    if kind == "inner":
+        first_sector = second_sector = sectors[1]
+        shift = 0
+    else:
+        first_sector, second_sector = sectors
+        shift = m.SECTOR_WIDTH
+    # The first candidate sits at sphi + shift + step, the second at sphi
+    for sphi in sorted(range(-60, 61), key=abs):
+        first_phi = phis.get((first_region, sphi + shift + phi_step))
+        second_phi = phis.get((second_region, sphi))
+        if first_phi is not None and second_phi is not None:
+            break
+    else:
+        raise CaseError(f"ties: no phi for the {kind} comparator {pair} at step {phi_step}")
+    first_quality, first_pt, second_quality, second_pt = {
+        None: (9, 30, 9, 31), "first": (10, 30, 9, 40), "second": (9, 20, 9, 25), "tie": (9, 33, 9, 33)}[winner]
+    place(slots, first_sector, first_region, first_index, pt=first_pt, quality=first_quality,
+          eta=eta + eta_step, phi=first_phi, charge_valid=1)
+    place(slots, second_sector, second_region, second_index, pt=second_pt, quality=second_quality,
+          eta=eta, phi=second_phi, charge_valid=1)
+
+
 def case_ties(seed):
     s = Scenario("ties", seed)
     rng = s.rng
@@ -931,12 +1022,16 @@ def case_ties(seed):
                               sign=rng.getrandbits(1), charge_valid=1)
         tie_traffic.append(sectors_from(rng, slots))
 
-    configs = [c for c, _ in directed] + [m.Config(cancel=0x0404)]
+    # Every window comparator, just inside and just outside each edge, and each winner
+    sweep = comparator_sweep(random.Random(seed + 100))
+
+    tie_config = m.Config(cancel=0x0404)
+    configs = [c for c, _ in directed] + [tie_config] + sorted({c for c, _ in sweep}, key=lambda c: c.cancel)
     s.idle_until(20)
-    s.load_tables(used_addresses([x for _, x in directed] + tie_traffic, configs))
+    s.load_tables(used_addresses([x for _, x in directed] + tie_traffic + [x for _, x in sweep], configs))
     edge = s.bus_free_core_edge() + 20
     bx = 100
-    for config, sectors in directed + [(configs[-1], x) for x in tie_traffic]:
+    for config, sectors in directed + [(tie_config, x) for x in tie_traffic] + sweep:
         if config != getattr(s, "current_config", m.Config()):
             s.idle_until(hclk_edge_after(core_time(edge + 60)))
             config_regs(s, config)
@@ -993,6 +1088,16 @@ def case_geometry(seed):
             grid[row][column] = 31
             grids.append(grid)
 
+    # S6: window columns c - 1 to c + 1 mod 36 at centre columns 0, 13 and 35, energy in one column
+    for sector, phi, centre in ((0, -24, 0), (4, 0, 13), (11, 23, 35)):
+        for offset in (-2, -1, 0, 1, 2):
+            slots = {}
+            place(slots, sector, 0, 1, pt=9, quality=9, eta=0, phi=phi)
+            crossings.append(sectors_from(rng, slots))
+            grid = m.empty_grid()
+            grid[13][(centre + offset) % m.COLUMNS] = 31
+            grids.append(grid)
+
     # Phi scaling at the ends of the local ranges
     for _ in range(4):
         slots = {}
@@ -1012,7 +1117,8 @@ def case_geometry(seed):
     s.idle_until(20)
     config_regs(s, config)
     commit(s)
-    s.load_tables(used_addresses(crossings, [config]), readback=True)
+    sweep = scaling_sweep(random.Random(seed + 100))
+    s.load_tables(used_addresses(crossings + sweep, [config]), readback=True)
     edge = s.bus_free_core_edge() + 20
     bx = 3000
     for sectors, grid in zip(crossings, grids):
@@ -1022,8 +1128,31 @@ def case_geometry(seed):
         bx += 1
     s.idle_until(hclk_edge_after(core_time(edge + 80)))
     s.read(m.ADDR_ISO_MISS, expect_data=0)
+
+    # Every local phi of each overlap and endcap lane, eight a crossing, without calorimeter data
+    edge = s.bus_free_core_edge() + 10
+    for sectors in sweep:
+        s.crossing(edge, bx, sectors)
+        edge += 25
+        bx += 1
+    s.idle_until(hclk_edge_after(core_time(edge + 80)))
+    s.read(m.ADDR_ISO_MISS)
     s.finish()
     return s
+
+
+def scaling_sweep(rng):
+    """Crossings that take each overlap and endcap lane through all 1,024 local phi values."""
+    crossings = []
+    for region in (m.OVERLAP, m.ENDCAP):
+        for index in range(m.CANDIDATES):
+            for first in range(-512, 512, 8):
+                slots = {}
+                for number in range(8):
+                    place(slots, number, region, index, pt=8 + number, quality=9, eta=-200 + 50 * number,
+                          phi=first + number, sign=rng.getrandbits(1), charge_valid=1)
+                crossings.append(sectors_from(rng, slots))
+    return crossings
 
 
 def random_set(rng, previous):
@@ -1051,7 +1180,7 @@ def case_commit(seed):
     sets = [m.Config()]
     for _ in range(8):
         sets.append(random_set(rng, sets[-1]))
-    remap_only = m.Config(qremap_lo=0x01234567, qremap_hi=0x89ABCDEF, qmin=sets[-1].qmin,
+    remap_only = m.Config(qremap_lo=0xFEDCBA98, qremap_hi=0x76543210, qmin=sets[-1].qmin,
                           iso_thr=sets[-1].iso_thr, cancel=sets[-1].cancel)
     race_sectors = []
     for index in range(6):
@@ -1083,12 +1212,12 @@ def case_commit(seed):
 
     # S5: two remap writes with crossings between them and no commit, then the commit
     at = s.cursor_max + 6
-    s.write(m.ADDR_QREMAP_LO, remap_only.qremap_lo, at=at)
-    s.write(m.ADDR_QREMAP_HI, remap_only.qremap_hi, at=at + 40)
+    low_write = s.write(m.ADDR_QREMAP_LO, remap_only.qremap_lo, at=at)
+    high_write = s.write(m.ADDR_QREMAP_HI, remap_only.qremap_hi, at=at + 40)
     s.read(m.ADDR_QREMAP_LO, expect_data=remap_only.qremap_lo)
     s.read(m.ADDR_COMMIT, expect_data=0)
     commit_at = s.cursor_max + 30
-    commit(s, at=commit_at, race=int(racing(starts, commit_at)))
+    commit_write = commit(s, at=commit_at, race=int(racing(starts, commit_at)))
     s.poll(m.ADDR_COMMIT, 0, tries=3)
     if hclk_time(s.cursor_max) > core_time(starts[-1]):
         raise CaseError("commit: the bus schedule outlasts the traffic")
@@ -1112,7 +1241,33 @@ def case_commit(seed):
     s.read(m.ADDR_STATUS, expect_data=0)
     s.read(m.ADDR_ISO_MISS, expect_data=0)
     s.finish()
+    check_remap_visible(s, low_write, high_write, commit_write, sets[-1], remap_only)
     return s
+
+
+def check_remap_visible(s, low_write, high_write, commit_write, previous, remap_only):
+    """Make sure that a crossing between the two remap writes would show a half-new set, and one between the
+    second write and the commit the uncommitted set."""
+    shown = {"half": False, "pending": False, "after": False}
+    for crossing, results in s.outputs:
+        time = core_time(crossing.start)
+        old = crossing.configs[0]
+        if hclk_time(low_write.finish) < time < hclk_time(high_write.earliest):
+            trial, label = m.config_write(old, m.ADDR_QREMAP_LO, remap_only.qremap_lo), "half"
+        elif hclk_time(high_write.finish) < time < hclk_time(commit_write.earliest):
+            trial, label = remap_only, "pending"
+        elif time > hclk_time(commit_write.finish) and old == remap_only:
+            trial, label = previous, "after"
+        else:
+            continue
+        source = s.timeline.iso_source(crossing)
+        eta = [s.eta_words.get(a) for a in range(256)]
+        phi = [s.phi_words.get(a) for a in range(256)]
+        if m.process_crossing(crossing.sectors, trial, eta, phi, source).words != results[0].words:
+            shown[label] = True
+    if not all(shown.values()):
+        raise CaseError(f"commit: the remap case shows no difference for {[k for k, v in shown.items() if not v]}")
+    print(f"  remap between the writes, before the commit and after it: each changes the output", flush=True)
 
 
 def racing(starts, at):
@@ -1189,6 +1344,16 @@ def case_calo(seed):
     for offset, probe in ((30, 2), (120, 3), (160, 4), (400, 5)):
         s.crossing(edge + offset, bx, probes[probe])
     edge += 500
+
+    # S1: the stream stops after crossings that take the number across 4095 to 0. The muons go on and their
+    # number repeats that of the last four slots once every slot has timed out.
+    edge += 40
+    numbers = [(4092 + k) % 4096 for k in range(8)] + [4, 5, 6, 7, 0, 1, 2, 3]
+    for k, number in enumerate(numbers):
+        if k < 8:
+            s.calo_crossing(edge + 25 * k - 20, number, realistic_grid(rng))
+        s.crossing(edge + 25 * k, number, probes[k % len(probes)])
+    edge += 25 * len(numbers) + 80
 
     # R3: rst_n released at each beat 1 to 20
     s.idle_until(hclk_edge_after(core_time(edge)))
@@ -1552,6 +1717,72 @@ def case_ahb(seed):
     return s
 
 
+def case_bridge(seed):
+    # Run the core at 1.6 ns, so that a table access that waits for the lookups outlasts the handshake
+    use_core_period(1.6, access_max=14)
+    s = Scenario("bridge", seed)
+    rng = s.rng
+    start(s)
+    s.idle_until(20)
+    words = [m.ADDR_ETA_TABLE + 4 * a for a in range(0, 256, 3)] + [m.ADDR_PHI_TABLE + 4 * a for a in range(1, 256, 3)]
+    values = {address: rng.getrandbits(32) for address in words}
+    for address in words:
+        s.write(address, values[address], pipelined=address != words[0])
+
+    # Empty crossings keep the tables busy with lookups for 8 of every 25 cycles
+    edge = s.bus_free_core_edge() + 20
+    count = 900
+    bx = rng.randrange(4096)
+    empty = sectors_from(rng, {})
+    # Random spacing moves the lookups against the hclk edges
+    start_edge = edge
+    for k in range(count):
+        s.crossing(edge, (bx + k) % 4096, empty)
+        edge += rng.randint(25, 31)
+    end = hclk_edge_after(core_time(edge))
+    edge = start_edge
+    s.idle_until(hclk_edge_after(core_time(edge)))
+
+    # Read the tables at every phase of the lookups, single and back to back
+    while s.cursor_max < end - 2600:
+        s.read(rng.choice(words), at=s.cursor_max + rng.randint(0, 3))
+        if rng.random() < 0.3:
+            s.read(rng.choice(words), pipelined=True)
+
+    # Cut table accesses by hresetn while the core side serves them
+    for number in range(48):
+        offset = number % 6
+        address = rng.choice(words)
+        at = s.cursor_max + 3 + number % 5
+        if number % 2:
+            s.write(address, values[address], at=at, abandon=True)
+        else:
+            s.read(address, at=at, abandon=True)
+        s.cursor_max = at + 1
+        s.hreset(at + offset, 2)
+        s.read(address, at=at + offset + 2, out_of_reset=True, expect_resp=RESP_OKAY)
+        s.read(rng.choice(words), expect_data=None)
+    if s.cursor_max > end:
+        raise CaseError("bridge: the bus schedule outlasts the traffic")
+
+    # Assert rst_n across two back-to-back table reads, the second waiting for the bridge
+    edge = core_edge_after(hclk_time(s.cursor_max)) + 40
+    s.idle_until(hclk_edge_after(core_time(edge)))
+    for offset in range(-6, 30):
+        at = s.cursor_max + 6
+        low = core_edge_after(hclk_time(at) + offset * PERIOD) - 1
+        s.read(rng.choice(words), at=at)
+        s.read(rng.choice(words), pipelined=True)
+        release = s.core_reset(low, 16)
+        s.read(m.ADDR_BRIDGE, at=max(s.cursor_max, hclk_edge_after(core_time(release + 3) + 25)))
+        s.read(rng.choice(words), expect_resp=RESP_OKAY)
+        s.idle_until(hclk_edge_after(core_time(release + 3) + 30))
+    for address in words[::7]:
+        s.read(address, expect_data=values[address])
+    s.finish()
+    return s
+
+
 CASES = {
     "workload": (case_workload, 1),
     "random": (case_random, 2),
@@ -1562,6 +1793,7 @@ CASES = {
     "resets": (case_resets, 7),
     "reset_sweep": (case_reset_sweep, 8),
     "ahb": (case_ahb, 9),
+    "bridge": (case_bridge, 10),
 }
 
 
@@ -1621,6 +1853,8 @@ def write_case(s, folder):
     params = [len(mu_lines), len(calo_lines), len(rst_lines), len(out_lines), len(op_lines), len(hrst_lines),
               s.end_edge, s.timeline.resets[0].low + 4, s.junk, sustained[0], sustained[1], len(group_lines),
               CORE_ACCESS_MAX]
+    if PERIOD != DEFAULT_PERIOD:
+        params.append(round(PERIOD * 1000))
     emit("params.hex", [hex_line(p, 8) for p in params])
     emit("mu.hex", mu_lines or [hex_line(0, 118)])
     emit("calo.hex", calo_lines or [hex_line(0, 75)])
@@ -1643,6 +1877,7 @@ def main():
     arguments = parser.parse_args()
     for name in arguments.names or CASES:
         builder, seed = CASES[name]
+        use_core_period(DEFAULT_PERIOD)
         print(f"generating {name}", flush=True)
         scenario = builder(seed)
         write_case(scenario, os.path.join(arguments.out, name))

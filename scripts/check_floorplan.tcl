@@ -19,20 +19,21 @@ proc box_area {master} {
     return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-# Read the synthesized netlist's area
-puts "check_floorplan: reading $check_dir/1_synth.odb"
-set synth_db [odb::dbDatabase_create]
-odb::read_db $synth_db $check_dir/1_synth.odb
+# Read the cell area of the floorplan
+# The floorplan has removed the logic that drives nothing. Tap and end cells are not counted.
+puts "check_floorplan: reading $check_dir/2_1_floorplan.odb"
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $check_dir/2_1_floorplan.odb
 set cell_area 0.0
 set macro_area 0.0
-foreach inst [[[$synth_db getChip] getBlock] getInsts] {
+foreach inst [[[$floorplan_db getChip] getBlock] getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set macro_area [expr {$macro_area + [box_area [$inst getMaster]]}]
-    } else {
+    } elseif {![string match TAPCELL* [[$inst getMaster] getName]]} {
         set cell_area [expr {$cell_area + [box_area [$inst getMaster]]}]
     }
 }
-odb::dbDatabase_destroy $synth_db
+odb::dbDatabase_destroy $floorplan_db
 
 # Read the placed design
 puts "check_floorplan: reading $check_dir/3_place.odb"
@@ -46,7 +47,7 @@ set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 result utilization [expr {abs($utilization - 0.48) <= 0.005}] \
-    [format "%.2f%% of the core from the synthesized netlist, padding not counted (target 48%%)" [expr {100 * $utilization}]]
+    [format "%.2f%% of the core from the floorplan netlist, padding not counted (target 48%%)" [expr {100 * $utilization}]]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 result outline [expr {$aspect >= 1.39 && $aspect <= 1.41}] [format "die %.3f x %.3f um, aspect %.4f" \
     [microns [$die dx]] [microns [$die dy]] $aspect]
@@ -224,19 +225,43 @@ if {[file exists $chains_file]} {
     dict for {index chain} $chains {
         set net [[$block findBTerm [dict get $chain scan_in]] getNet]
         set clocks {}
+        set flop_count 0
         foreach name [dict get $chain flops] {
             set inst [$block findInst $name]
-            if {$inst eq "NULL" || [[$inst findITerm SI] getNet] ne $net} {
+            if {$inst eq "NULL"} {
                 lappend broken "chain $index at $name"
                 break
             }
-            set net [[$inst findITerm QN] getNet]
+
+            # Pass a lockup latch from D to Q
+            if {[string match {DLL*} [[$inst getMaster] getName]]} {
+                set data_pin D
+                set output_pin Q
+            } else {
+                set data_pin SI
+                set output_pin QN
+                incr flop_count
+            }
+            if {[[$inst findITerm $data_pin] getNet] ne $net} {
+                lappend broken "chain $index at $name"
+                break
+            }
+            set net [[$inst findITerm $output_pin] getNet]
         }
-        if {[[$block findBTerm [dict get $chain scan_out]] getNet] ne $net} {
+        # Follow the buffers that repair put before the scan output
+        set scan_out_net [[$block findBTerm [dict get $chain scan_out]] getNet]
+        while {$net ne "NULL" && $net ne $scan_out_net} {
+            set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {[llength $sinks] != 1 || ![regexp {^BUF} [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
+                break
+            }
+            set net [[[[lindex $sinks 0] getInst] findITerm Y] getNet]
+        }
+        if {$scan_out_net ne $net} {
             lappend broken "chain $index at [dict get $chain scan_out]"
         }
-        dict lappend lengths [dict get $chain clock] [llength [dict get $chain flops]]
-        incr covered [llength [dict get $chain flops]]
+        dict lappend lengths all $flop_count
+        incr covered $flop_count
     }
     result scan_chains [expr {[dict size $chains] == 16 && ![llength $broken] && $covered == $scan_flops}] \
         "[dict size $chains] chains covering $covered of $scan_flops scan flops, traced from scan_in to scan_out[expr {[llength $broken] ? ", broken: [join $broken {, }]" : ""}]"
@@ -252,7 +277,7 @@ if {[file exists $chains_file]} {
     }
     result scan_balance $spread_ok [join $spread_text ", "]
 } else {
-    puts "check_floorplan: no scan chains stitched yet"
+    result scan_chains 0 "no chain list at $chains_file"
 }
 
 # Routing layers

@@ -28,15 +28,70 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
 
-# Directed and random runs of the same testbench, counted for coverage and mutants
-[[extra_bench]]
-top = "gms_tb"
-files = ["tb/gms_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=random", "+test=ties", "+test=geometry", "+test=commit", "+test=calo", "+test=ahb",
-            "+test=resets", "+test=reset_sweep"]
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_15"]
 reason = "lockup latch where scan chain 15 passes from the hclk flops to the clk flops"
+
+# Scan ports in functional mode, on the core clock but for scan_in[15]
+[[timing.port]]
+name = ["scan_in[15]"]
+modes = ["func"]
+input_ns = [0.0, 2.250]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+# Scan shift keeps the functional budgets of the functional ports
+[[timing.port]]
+name = "mu_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "calo_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "ro_in*"
+modes = ["shift"]
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = "ro_out*"
+modes = ["shift"]
+output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = "gm_*"
+modes = ["shift"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready"]
+modes = ["shift"]
+input_ns = [0.0, 2.250]
+
+[[timing.port]]
+name = ["hreadyout", "hresp", "hrdata*"]
+modes = ["shift"]
+output_ns = [0.0, 2.250]
+
+# Scan ports in shift, 40% of the 10 ns shift period each way
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.000]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.000]

@@ -11,7 +11,6 @@ module gms_tb;
   localparam int OP_ROWS = 4096;
   localparam int HRST_ROWS = 256;
   localparam int GROUP_ROWS = 256;
-  localparam int MAX_ERRORS = 20;
 
   localparam int RESP_OKAY = 0;
   localparam int RESP_ERROR = 1;
@@ -118,6 +117,7 @@ module gms_tb;
 
   // Run state
   int    errors = 0;
+  int    max_errors = 20;
   string first_error = "";
   bit    finished = 0;
   int    core_cycle = 0;
@@ -215,7 +215,7 @@ module gms_tb;
     $display("gms_tb: error at %0t ps, core cycle %0d, hclk tick %0d: %s", $time, core_cycle, hclk_edge,
              message);
     if (errors == 1) first_error = message;
-    if (errors >= MAX_ERRORS) finish_run();
+    if (errors >= max_errors) finish_run();
   endtask
 
   task automatic finish_run();
@@ -287,9 +287,11 @@ module gms_tb;
     if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.998;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 20;
     core_random ^= 64'(seed) * 64'h2545F4914F6CDD1D;
     bus_random ^= 64'(seed) * 64'h9E3779B97F4A7C15;
     path = {cases_dir, "/", test_name, "/"};
+    for (int i = 0; i < 16; i++) params[i] = '0;
     $readmemh({path, "params.hex"}, params);
     $readmemh({path, "mu.hex"}, mu_mem);
     $readmemh({path, "calo.hex"}, calo_mem);
@@ -311,6 +313,8 @@ module gms_tb;
     sustained_last = params[10];
     n_groups = params[11];
     access_max = params[12];
+    // A run may fix its own core period, to check the bridge at another clock ratio
+    if (params[13] != 0) period_ns = real'(params[13]) / 1000.0;
     if (n_rst == 0 || end_edge == 0) begin
       $display("BENCH FAIL case %s could not be read from %s", test_name, path);
       $finish;
