@@ -91,7 +91,7 @@ early: $(BUILD)/3_place.odb
 	signoff run signoff/gms.toml --early $(BUILD)/3_place.odb
 
 # Synthesis through placement, with the floorplan check and its bad input
-flow-ci: synth check-constraints-bad floorplan place check-floorplan check-floorplan-bad early
+flow-ci: synth check-constraints-bad floorplan place check-floorplan check-floorplan-bad utilization utilization-bad early
 
 # Continuous integration
 # Its own build folder, and placement without the timing-driven passes and setup repair
@@ -104,3 +104,4 @@ clean:
 	rm -rf $(BUILD)
 
 include tb/bench.mk
+include scripts/checks.mk

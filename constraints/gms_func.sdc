@@ -21,8 +21,8 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # Scan enable
-# Hold scan_en low in sign-off's functional mode. The flow leaves it free, with no external
-# delay, so that placement and repair build its tree and also see the shift paths.
+# Hold scan_en low in sign-off's functional mode. The flow leaves it free, so that placement and
+# repair build its tree and also see the shift paths.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     # Functional mode never shifts
     set_case_analysis 0 [get_ports scan_en]
@@ -64,6 +64,11 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Scan ports
 set_input_delay {*}$core 0 [get_ports scan_en]
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    # In the flow, bound the scan enable's paths to 4 ns. It changes only between shift and capture,
+    # and the tester holds it for a whole 10 ns shift cycle before the next active edge.
+    set_max_delay 4000 -from [get_ports scan_en]
+}
 # Chain 15 starts with the fabric flops and ends in core flops, behind a lockup latch.
 set_input_delay {*}$core -max 400 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]

@@ -69,3 +69,26 @@ mode does; the flow figures leave it free. Area is standard cells and macros as 
      - not run
      - 9,714
      - placement.rst
+
+Bench runs are ``signoff run`` on the RTL, with the checks named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Checks
+     - Result
+   * - B1
+     - da50c99
+     - lock, design, bench (workload run only)
+     - PASS, crossing 25 cycles, latency 44 cycles
+   * - B2
+     - f0a8780
+     - lock, design, bench (workload run only)
+     - PASS, crossing 25 cycles, latency 44 cycles
+   * - B3
+     - 9e8d368
+     - lock, design, bench, mutants, coverage (all ten runs)
+     - PASS, mutants 27 of 30 and 19 of 20 in control logic, lines 100%, branches 99.7%,
+       crossing 25 cycles, latency 44 cycles

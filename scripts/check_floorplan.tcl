@@ -15,25 +15,6 @@ proc result {name ok detail} {
 proc microns {value} {
     return [expr {$value / 1000.0}]
 }
-proc box_area {master} {
-    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-
-# Read the cell area of the floorplan
-# The floorplan has removed the logic that drives nothing. Tap and end cells are not counted.
-puts "check_floorplan: reading $check_dir/2_1_floorplan.odb"
-set floorplan_db [odb::dbDatabase_create]
-odb::read_db $floorplan_db $check_dir/2_1_floorplan.odb
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [[[$floorplan_db getChip] getBlock] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set macro_area [expr {$macro_area + [box_area [$inst getMaster]]}]
-    } elseif {![string match TAPCELL* [[$inst getMaster] getName]]} {
-        set cell_area [expr {$cell_area + [box_area [$inst getMaster]]}]
-    }
-}
-odb::dbDatabase_destroy $floorplan_db
 
 # Read the placed design
 puts "check_floorplan: reading $check_dir/3_place.odb"
@@ -43,11 +24,7 @@ set tech [ord::get_db_tech]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Utilization and outline
-set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set utilization [expr {($cell_area + $macro_area) / $core_area}]
-result utilization [expr {abs($utilization - 0.48) <= 0.005}] \
-    [format "%.2f%% of the core from the floorplan netlist, padding not counted (target 48%%)" [expr {100 * $utilization}]]
+# Outline
 set aspect [expr {double([$die dx]) / [$die dy]}]
 result outline [expr {$aspect >= 1.39 && $aspect <= 1.41}] [format "die %.3f x %.3f um, aspect %.4f" \
     [microns [$die dx]] [microns [$die dy]] $aspect]
@@ -285,17 +262,8 @@ if {[file exists $chains_file]} {
 set top_signal 7
 set high_signal 0
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            set level [[$shape getTechLayer] getRoutingLevel]
-            if {$level > $top_signal} {
-                incr high_signal
-            }
-        }
+    if {[$net getWire] ne "NULL"} {
+        error "check_floorplan reads placed databases only, and [$net getName] is routed"
     }
 }
 foreach bterm [$block getBTerms] {

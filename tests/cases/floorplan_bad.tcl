@@ -26,6 +26,6 @@ place_pin -pin_name scan_en -layer M5 -location [list 20.0 [expr {[$die yMax] / 
 puts "floorplan_bad: scan_en moved to the north edge"
 
 write_db $bad_dir/3_place.odb
-foreach name {2_1_floorplan.odb scan_chains.txt rules/yield_rules.tcl} {
+foreach name {scan_chains.txt rules/yield_rules.tcl} {
     file copy -force $source_dir/$name $bad_dir/$name
 }
