@@ -14,11 +14,12 @@ proc read_stage {odb {corners {SS}}} {
     }
     foreach corner $corners {
         set libs {}
-        # Take the platform's release of each library. The FF RVT set also ships a later release whose
-        # arcs differ from the other corners'.
+        # Leave out the later release that the FF RVT set also ships, whose arcs differ from the
+        # other corners'.
         foreach vt {LVT RVT SLVT} {
             foreach group {AO INVBUF OA SIMPLE SEQ} {
-                lappend libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib*]
+                set releases [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+                lappend libs {*}[lsearch -all -inline -not $releases *_250407.lib*]
             }
         }
         lappend libs $platform_dir/lib/NLDM/fakeram7_256x32.lib $platform_dir/lib/NLDM/fakeregfile_128x64.lib

@@ -33,6 +33,7 @@ report_tns
 
 # Stitch the scan chains by location
 scan_stitch $build_dir/scan_chains.txt
+eliminate_dead_logic
 estimate_parasitics -placement
 
 # Repair slew, capacitance, fanout and setup

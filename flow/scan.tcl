@@ -146,33 +146,6 @@ proc net_of_output {inst pin} {
     return $net
 }
 
-# Remove a net that drives nothing, with the tie cells and buffers behind it
-proc remove_dead_driver {net} {
-    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-        set drivers {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                return
-            }
-            lappend drivers [$iterm getInst]
-        }
-        odb::dbNet_destroy $net
-        set net "NULL"
-        foreach inst $drivers {
-            if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
-                error "scan_out driver [$inst getName] is neither a tie cell nor a buffer"
-            }
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                    set net [$iterm getNet]
-                    $iterm disconnect
-                }
-            }
-            odb::dbInst_destroy $inst
-        }
-    }
-}
-
 # Stitch the chains
 # Sixteen chains of near-equal length. Chains 0 to 14 hold core flops only. Chain 15 starts with
 # the fabric flops and goes on through a lockup latch into the core flops, because the fabric
@@ -301,11 +274,9 @@ proc scan_stitch {chains_file {chain_count 16}} {
         }
 
         # Take the scan_out port off its tie cell
-        # The tie may drive the port through buffers, which are removed with it.
-        set old [$scan_out getNet]
-        if {$old ne "NULL"} {
+        # The tie cell and any buffer behind the port then drive nothing, and placement removes them.
+        if {[$scan_out getNet] ne "NULL"} {
             $scan_out disconnect
-            remove_dead_driver $old
         }
         $scan_out connect $net
         set length [expr {[llength $flops] - ($lockup ne "" ? 1 : 0)}]
