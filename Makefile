@@ -23,20 +23,28 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
+# Content stamps
+# Each stage depends on a stamp of its inputs' content, which is rewritten only when that content
+# changes, so that a fresh checkout with new file dates rebuilds nothing that is still current.
+stamp = $(shell mkdir -p $(BUILD)/stamps; sha256sum $(2) | cmp -s - $(BUILD)/stamps/$(1) || \
+	sha256sum $(2) > $(BUILD)/stamps/$(1))$(BUILD)/stamps/$(1)
+
 # Run one OpenROAD stage and keep its log, one file a run
+# The stage runs from a copy of the flow scripts, because OpenROAD reads its script as it goes.
 define stage
-	mkdir -p $(LOGS) $(REPORTS)
+	mkdir -p $(LOGS) $(REPORTS) $(BUILD)/scripts/$(2)
+	cp flow/*.tcl $(BUILD)/scripts/$(2)/
 	set -o pipefail; log=$(LOGS)/$(2)-$$(date +%Y%m%d-%H%M%S).log; ln -sf $$(basename $$log) $(LOGS)/$(2).log; \
 		BUILD_DIR=$(CURDIR)/$(BUILD) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) FLOW_CI=$(FLOW_CI) \
-		$(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/$(1).tcl 2>&1 | tee $$log
+		$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(BUILD)/scripts/$(2)/$(1).tcl 2>&1 | tee $$log
 endef
 
-.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-bad check-constraints-bad early ci clean
+.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-bad check-constraints-bad early ci signoff clean
 
 # Synthesis
 synth: $(BUILD)/1_synth.odb
 
-$(BUILD)/1_synth.odb: $(RTL) design.json flow/config.mk constraints/gms_func.sdc
+$(BUILD)/1_synth.odb: $(call stamp,synth,$(RTL) flow/config.mk constraints/gms_func.sdc)
 	mkdir -p $(LOGS) $(REPORTS)
 	set -o pipefail; log=$(LOGS)/1_synth-$$(date +%Y%m%d-%H%M%S).log; ln -sf $$(basename $$log) $(LOGS)/1_synth.log; \
 		$(ORFS) synth 2>&1 | tee $$log
@@ -48,16 +56,16 @@ $(BUILD)/1_synth.odb: $(RTL) design.json flow/config.mk constraints/gms_func.sdc
 # Floorplan, pins, macros, taps and power grid
 floorplan: $(BUILD)/2_floorplan.odb
 
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.odb flow/load.tcl flow/floorplan.tcl flow/setup_rules.tcl constraints/gms_func.sdc
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.odb $(call stamp,floorplan,flow/load.tcl flow/floorplan.tcl flow/setup_rules.tcl constraints/gms_func.sdc)
 	$(call stage,floorplan,2_1_floorplan)
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/2_1_floorplan.odb flow/pdn.tcl
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_1_floorplan.odb $(call stamp,pdn,flow/pdn.tcl)
 	$(call stage,pdn,2_2_pdn)
 
 # Scan, global placement, repair and detailed placement
 place: $(BUILD)/3_place.odb
 
-$(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb flow/place.tcl flow/scan.tcl flow/setup_rules.tcl constraints/gms_func.sdc
+$(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(call stamp,place,flow/place.tcl flow/scan.tcl flow/load.tcl flow/setup_rules.tcl constraints/gms_func.sdc)
 	$(call stage,place,3_place)
 	$(KLAYOUT_PYTHON) scripts/layout_image.py $(BUILD)/3_place.def $(REPORTS)/3_place.png \
 		$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -100,8 +108,17 @@ FLOW_CI ?= 0
 ci:
 	$(MAKE) BUILD=build/ci FLOW_CI=1 model-test cases bench flow-ci
 
+# Whole sign-off of the routed block, then the project checks
+# Every check runs, however many fail, and the target fails if any did.
+signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds views
+	status=0; \
+	signoff run signoff/gms.toml || status=1; \
+	$(MAKE) CHECK_DB=$(BUILD)/6_final.odb checks checks-bad || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)
 
 include tb/bench.mk
 include scripts/checks.mk
+include flow/backend.mk
