@@ -1,0 +1,62 @@
+# Privas-GMS back end, included by the root Makefile
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+VIEWS := $(BUILD)/views
+STREAM_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+	$(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM_LEF)/fakeram7_256x32.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef
+STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+.PHONY: cts route finish gds views eco
+
+# Clock tree, balance and timing repair
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/trunk.tcl flow/setup_rules.tcl constraints/gms_func.sdc
+	$(call stage,cts,4_cts)
+
+# Global and detailed routing
+route: $(BUILD)/5_route.odb
+
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl flow/trunk.tcl
+	$(call stage,route,5_route)
+
+# Fill, netlist, constraints and parasitics
+# The stage writes its database before extraction, so a failure later in it removes the database.
+finish: $(BUILD)/6_final.odb
+
+$(BUILD)/6_final.odb: $(BUILD)/5_route.odb flow/finish.tcl
+	$(call stage,finish,6_final) || { rm -f $@; exit 1; }
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sdc $(BUILD)/6_final_ss.spef $(BUILD)/6_final_ff.spef: $(BUILD)/6_final.odb
+
+# GDS from the final DEF and the cell layouts
+# The SRAM abstracts have no layout, so their cells stay empty.
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/stream_gds.py
+	mkdir -p $(LOGS)
+	set -o pipefail; log=$(LOGS)/6_gds-$$(date +%Y%m%d-%H%M%S).log; ln -sf $$(basename $$log) $(LOGS)/6_gds.log; \
+		$(KLAYOUT_PYTHON) scripts/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $< --top gms \
+		--lef $(STREAM_LEFS) --gds $(STREAM_GDS) --allow-empty 'fake.*' --out $@ 2>&1 | tee $$log || { rm -f $@; exit 1; }
+
+# Abstract and timing models, one corner a session
+views: $(VIEWS)/gms_ss.lib $(VIEWS)/gms_ff.lib $(VIEWS)/gms.lef
+
+$(VIEWS)/gms_ss.lib: export VIEW_CORNER = SS
+$(VIEWS)/gms_ss.lib: $(BUILD)/6_final.odb flow/views.tcl constraints/gms_func.sdc
+	$(call stage,views,views_ss)
+
+$(VIEWS)/gms.lef: $(VIEWS)/gms_ss.lib
+
+$(VIEWS)/gms_ff.lib: export VIEW_CORNER = FF
+$(VIEWS)/gms_ff.lib: $(BUILD)/6_final.odb flow/views.tcl constraints/gms_func.sdc
+	$(call stage,views,views_ff)
+
+# Timing ECO on the final database
+eco: $(BUILD)/7_eco.odb
+
+$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb flow/eco.tcl flow/trunk.tcl
+	$(call stage,eco,7_eco)
