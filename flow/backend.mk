@@ -14,20 +14,20 @@ STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/g
 # Clock tree, balance and timing repair
 cts: $(BUILD)/4_cts.odb
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/trunk.tcl flow/setup_rules.tcl constraints/gms_func.sdc
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(call stamp,cts,flow/cts.tcl flow/trunk.tcl flow/load.tcl flow/setup_rules.tcl constraints/gms_func.sdc)
 	$(call stage,cts,4_cts)
 
 # Global and detailed routing
 route: $(BUILD)/5_route.odb
 
-$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl flow/trunk.tcl
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(call stamp,route,flow/route.tcl flow/trunk.tcl flow/load.tcl flow/setup_rules.tcl)
 	$(call stage,route,5_route)
 
 # Fill, netlist, constraints and parasitics
 # The stage writes its database before extraction, so a failure later in it removes the database.
 finish: $(BUILD)/6_final.odb
 
-$(BUILD)/6_final.odb: $(BUILD)/5_route.odb flow/finish.tcl
+$(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(call stamp,finish,flow/finish.tcl flow/load.tcl constraints/gms_func.sdc)
 	$(call stage,finish,6_final) || { rm -f $@; exit 1; }
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sdc $(BUILD)/6_final_ss.spef $(BUILD)/6_final_ff.spef: $(BUILD)/6_final.odb
@@ -36,7 +36,7 @@ $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sdc $(BUILD)/6_final_ss
 # The SRAM abstracts have no layout, so their cells stay empty.
 gds: $(BUILD)/6_final.gds
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/stream_gds.py
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(call stamp,gds,scripts/stream_gds.py)
 	mkdir -p $(LOGS)
 	set -o pipefail; log=$(LOGS)/6_gds-$$(date +%Y%m%d-%H%M%S).log; ln -sf $$(basename $$log) $(LOGS)/6_gds.log; \
 		$(KLAYOUT_PYTHON) scripts/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $< --top gms \
@@ -46,17 +46,17 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def scripts/stream_gds.py
 views: $(VIEWS)/gms_ss.lib $(VIEWS)/gms_ff.lib $(VIEWS)/gms.lef
 
 $(VIEWS)/gms_ss.lib: export VIEW_CORNER = SS
-$(VIEWS)/gms_ss.lib: $(BUILD)/6_final.odb flow/views.tcl constraints/gms_func.sdc
+$(VIEWS)/gms_ss.lib: $(BUILD)/6_final.odb $(call stamp,views,flow/views.tcl flow/load.tcl constraints/gms_func.sdc)
 	$(call stage,views,views_ss)
 
 $(VIEWS)/gms.lef: $(VIEWS)/gms_ss.lib
 
 $(VIEWS)/gms_ff.lib: export VIEW_CORNER = FF
-$(VIEWS)/gms_ff.lib: $(BUILD)/6_final.odb flow/views.tcl constraints/gms_func.sdc
+$(VIEWS)/gms_ff.lib: $(BUILD)/6_final.odb $(call stamp,views,flow/views.tcl flow/load.tcl constraints/gms_func.sdc)
 	$(call stage,views,views_ff)
 
 # Timing ECO on the final database
 eco: $(BUILD)/7_eco.odb
 
-$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb flow/eco.tcl flow/trunk.tcl
+$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb $(call stamp,eco,flow/eco.tcl flow/trunk.tcl flow/load.tcl)
 	$(call stage,eco,7_eco)

@@ -69,6 +69,56 @@ mode does; the flow figures leave it free. Area is standard cells and macros as 
      - not run
      - 9,714
      - placement.rst
+   * - P5
+     - 3a31a63
+     - placement, scan_en bounded to 4 ns in the flow, tie cells behind scan_out removed
+     - +4.3 (flow and functional)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,753
+     - placement.rst
+   * - C8
+     - d56c53e
+     - clock tree and repair on P5
+     - +4.2
+     - 0
+     - -0.4 at FF
+     - not run
+     - not run
+     - 11,188
+     - backend.rst
+   * - R1, R2
+     - d56c53e (on C7 of P3)
+     - global route, stopped
+     - 
+     - 
+     - 
+     - not converged after 50 rounds
+     - not run
+     - 11,202
+     - backend.rst
+   * - R3
+     - d56c53e
+     - global route on C8, stopped
+     - 
+     - 
+     - 
+     - not converged after 15 rounds
+     - not run
+     - 11,188
+     - backend.rst
+   * - R4
+     - route.tcl of the next commit
+     - global route on C8 with overflow allowed, then detailed route
+     - see backend.rst
+     - 
+     - 
+     - see backend.rst
+     - see backend.rst
+     - 11,188
+     - backend.rst
 
 Bench runs are ``signoff run`` on the RTL, with the checks named.
 
@@ -92,3 +142,12 @@ Bench runs are ``signoff run`` on the RTL, with the checks named.
      - lock, design, bench, mutants, coverage (all ten runs)
      - PASS, mutants 27 of 30 and 19 of 20 in control logic, lines 100%, branches 99.7%,
        crossing 25 cycles, latency 44 cycles
+   * - B4
+     - the commit that declares the RTL freeze
+     - lock, design, bench, coverage (all ten runs)
+     - PASS, lines 100%, branches 99.7%
+   * - CI1
+     - d56c53e
+     - ``.ci/run`` on a clean clone with an empty HOME, ``NUM_CORES=4``
+     - passed in about 28 minutes: mutants 27 of 30 (survivors 16, 23 and 94 in control), early
+       sign-off PARTIAL with 5 passed

@@ -19,6 +19,6 @@ cases:
 		else echo "cases: $$name differs from tests/cases/$$name"; status=1; fi; \
 	done; exit $$status
 
-# Run the bench and its mutants on the RTL
+# Run the bench, its mutants and coverage on the RTL
 bench:
-	signoff run signoff/gms.toml --only lock,design,bench,mutants --out build/signoff_ci -j 4
+	signoff run signoff/gms.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci -j 4

@@ -1,0 +1,84 @@
+Clock tree and routing
+======================
+
+The clock tree stage (``flow/cts.tcl``) was developed on the placement of run P3 in runs C1 to C7,
+and then run once on the placement of P5 (run C8). Routing was developed on the tree of C7 (runs R1
+and R2) and run on C8 (run R3).
+
+Clock tree
+----------
+
+The stock tree builder under the H-tree taps left register clusters 214 to 410 ps after the clock
+pin, and hold repair then found 6,473 failing endpoints, down to -125 ps (C1). Balancing the clusters
+with buffer chains moved the clock gates' enables out of their window, because each gate of a large
+bank sat two or three buffers above its registers (C2, C3: gate enable setup -217 ps). The gates are
+now split into copies of at most sixteen registers, placed among them, so that every gate is at the
+leaf level (C4 onwards). A hold margin of 10 ps then asked for 10,563 hold buffers, and legalization
+failed on 241 cells (C5 on P3, DPL-0036). With no margin, 5,084 buffers were needed and 100 cells
+still failed (C6). C7 widened the legalization window and passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C7 (on P3)
+     - C8 (on P5)
+   * - Setup WNS at SS, ps
+     - +5.5
+     - +4.2
+   * - Hold WNS at FF, ps
+     - -0.7
+     - -0.4
+   * - Hold WNS at SS, ps
+     - +0.4
+     - +0.3
+   * - Cluster arrivals at SS, ps
+     - 322 to 356
+     - 316 to 347
+   * - Balance buffers
+     - 1,822
+     - 1,010
+   * - Hold buffers
+     - 5,083
+     - 4,340
+   * - Port registers, worst offset from the mean at SS and FF, ps
+     - -17.1, -9.2
+     - +26.2, +18.2
+   * - Design area, um2 (utilization)
+     - 11,202 (61%)
+     - 11,188 (61%)
+
+Timing here uses placement-estimated wires. The stock ``report_clock_skew`` reads 164 to 197 ps for
+``clk``, because it counts the clock gates' own clock pins as sinks. The project's skew script, which
+reads register clock pins only, runs on the routed database.
+
+Most hold misses are scan shift paths, where a chain stitched by location at placement passes
+between clusters of different arrival. Stitching the chains again by cluster after the tree would
+remove most of them, and is not done yet.
+
+Routing
+-------
+
+R1 routed the tree of C7 globally and still overflowed after 50 extra iterations. The global router
+takes every clock net that drives no register to the clock layers (M6 and M7), which with the gate
+copies and the balance chains was 2,266 to 3,390 nets, each with the trunk's double-spacing rule.
+It then dropped that rule from 190 nets, 50 of them H-tree nets (GRT-0273). Marking the leaf nets as
+signal nets in the database did not help (R2): the router still found 5,297 clock nets, because it
+reads the clock network from the timer. The routing stage now defines the core clock alone and
+stops it at the sixteen taps, so that only the 17 H-tree nets are clock nets for the router, and
+takes the rule off the other nets.
+
+R3 routed the tree of C8 with the core clock defined alone and stopped at the taps' outputs
+(``set_sense -stop_propagation``). The router still found 4,457 clock nets and overflowed after 15
+rounds, so it does not take its clock nets from the propagated clock either. R3 was stopped.
+
+R4 routes every net, clocks included, on M2 to M7 with a layer adjustment of 0.10 in place of 0.25,
+keeps the double-spacing rule on the 17 H-tree nets only, and lets the global router hand the
+overflow that its 50 rounds leave to the detailed router. The router dropped the trunk's rule from
+``clk_htree_3_7_out`` (GRT-0273). This breaks two of the project's own rules, which are listed as
+open: detailed routing starts with overflow, and the trunk is held to M6 and M7 only by the rule
+report, not by the router.
+
+The cause of the general overflow is not found yet. Candidates are the 4,340 hold buffers and
+1,010 balance buffers, which raise the utilization from 53% to 61% and gather in the channels
+beside the banks, and the reserved quarter of the M6 and M7 tracks.
