@@ -79,6 +79,21 @@ overflow that its 50 rounds leave to the detailed router. The router dropped the
 open: detailed routing starts with overflow, and the trunk is held to M6 and M7 only by the rule
 report, not by the router.
 
-The cause of the general overflow is not found yet. Candidates are the 4,340 hold buffers and
-1,010 balance buffers, which raise the utilization from 53% to 61% and gather in the channels
-beside the banks, and the reserved quarter of the M6 and M7 tracks.
+R4's global route ended after 38 minutes with 3,452 overflowing edges in total but never more than
+15 on one edge, at 28.8% total usage::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              468047        221361           47.29%             1 /  0 / 51
+   M3              671036        290780           43.33%             0 /  5 / 446
+   M4              502842        128076           25.47%             7 /  0 / 1097
+   M5              494215         59649           12.07%             0 /  4 / 610
+   M6              186974         15083            8.07%             6 /  1 / 716
+   M7              186886          8861            4.74%             1 /  4 / 532
+
+Of the 1,375 congested edges in the report, 1,343 lie in the north-east quarter, x 120 to 160 um
+and y 80 to 115 um, among the four banks. Their nets are the calorimeter data from the north pins,
+the banks' write data from ``gms_calo_write`` and the isolation unit's read data. Each bank pair
+brings about 290 pins into one 10 um channel, where the hold buffers of those inputs also sit. The
+cause is therefore the bank channels of the floorplan, not the clock layers or the layer
+adjustment. The next floorplan should give every bank its own channel or widen the shared ones,
+and bring each bank's calorimeter bits down beside its own channel.
