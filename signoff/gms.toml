@@ -1,5 +1,7 @@
 include = "signoff/gms.limits.toml"
 design = "design.json"
+# 60,000 cells and six macros: every tool gets three times its default time
+patience = 3
 
 [files]
 synth = "build/gms/1_synth.v"
