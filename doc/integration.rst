@@ -18,10 +18,11 @@ Views
      - Layout, streamed with the platform's layer map. The register files have no layout of their own
        in the kit, so the GDS holds their outline only.
    * - LEF abstract
-     - Pins, obstructions on M1 to M7, and the M9 supply pins. The reserved M6 and M7 tracks are
-       left open over the block for the chip's nets.
+     - Pins, obstructions on M1 to M7, and the M9 supply pins. On M6 and M7 the obstructions leave
+       each reserved track and its spacing open for the chip's nets.
    * - Liberty
-     - One timing model a corner (SS, TT, FF), each written in a session with only that corner loaded
+     - One timing model a corner (SS and FF), each written in a session with only that corner
+       loaded and from constraints without the driving cell
    * - Netlist, SPEF, SDC
      - For flat timing at the chip level
 

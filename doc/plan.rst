@@ -285,7 +285,10 @@ Clock tree
 at the centre of the core, and from there an H-tree of four levels halves the core into sixteen
 regions, with a ``BUFx12f`` at the centre of each. The trunk, from the pin to the sixteen taps, is
 routed on M6 and M7 only, at minimum width, on phase 2 tracks. Below each tap and each clock gate the
-tree builder clusters the registers on the lower layers. The SRAM clock pins are taken off the tree
+tree builder clusters the registers on the lower layers. A clock gate of more than sixteen registers
+is split into copies, one for each group of nearby registers, so that every gate sits at the leaf
+level and its enable keeps the time of a register's data. The cluster roots are then balanced with
+buffer chains to within half a buffer delay of the latest one at SS. The SRAM clock pins are taken off the tree
 while it is built and join the register tree afterwards, so that the memories are clocked with the
 registers instead of ahead of them. ``hclk`` gets a tree of its own.
 
