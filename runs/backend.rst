@@ -97,3 +97,11 @@ brings about 290 pins into one 10 um channel, where the hold buffers of those in
 cause is therefore the bank channels of the floorplan, not the clock layers or the layer
 adjustment. The next floorplan should give every bank its own channel or widen the shared ones,
 and bring each bank's calorimeter bits down beside its own channel.
+
+Detailed routing of R4 started from that overflow at 8 threads. The first iterations left::
+
+   iteration 0   29,237 violations   16 minutes
+   iteration 1    7,639 violations
+   iteration 2    6,894 violations
+
+R4 was still routing when this record was written, and its end state is not recorded here.
