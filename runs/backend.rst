@@ -103,5 +103,10 @@ Detailed routing of R4 started from that overflow at 8 threads. The first iterat
    iteration 0   29,237 violations   16 minutes
    iteration 1    7,639 violations
    iteration 2    6,894 violations
+   iteration 3    4,052 violations
+   iteration 4    3,782 violations
+   iteration 5    3,271 violations   about 6 minutes an iteration from here
 
-R4 was still routing when this record was written, and its end state is not recorded here.
+The count fell by about a tenth an iteration, so the router would need many more iterations and
+would likely stop with violations left in the bank channels. R4 was still routing when this record
+was written, and its end state is not recorded here.
