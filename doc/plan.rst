@@ -249,8 +249,9 @@ so that the wire across the block runs a full cycle from register to register.
 
 The four banks sit flush with the north edge of the core, under the calorimeter pins, and the two
 tables flush with the south edge, between the AHB-Lite pins and the east edge. Each pair is mirrored
-(``MY`` and ``R0``) so that the pin edges of both macros face one 10 um channel, which gives room for
-the write and read buffers and about five hold buffers on each input. Rows stop 1 um beside and two
+(``MY`` and ``R0``) so that the pin edges of both macros face one channel, which gives room for
+the write and read buffers and about five hold buffers on each input. A bank channel is 20 um wide,
+because 420 pins in a 10 um channel overflowed global routing (run R4), and a table channel 10 um. Rows stop 1 um beside and two
 rows above and below each macro. Tap cells are placed every 25 um, and every point of a row lies
 within 30 um of a tap.
 

@@ -126,7 +126,9 @@ set band_x0 [expr {$core_x0 + ($core_width - $band_width) * $west_share}]
 
 # Keep the band west of the banks, which need two pairs and their channels along the north edge
 set bank_master [[ord::get_db] findMaster fakeregfile_128x64]
-set bank_channel 10.0
+# Each pair shares a 20 um channel. Run R4 overflowed in 10 um channels, with 420 macro pins and
+# their hold buffers in each.
+set bank_channel 20.0
 set bank_pair [expr {2 * [microns [$bank_master getWidth]] + $bank_channel}]
 set band_limit [expr {$core_x1 - 2 * $bank_pair - 2.0 - $band_width}]
 if {$band_x0 > $band_limit} {
@@ -162,8 +164,8 @@ set table_width [microns [$table_master getWidth]]
 set table_height [microns [$table_master getHeight]]
 
 # Size the channels
-# A bank pair brings 290 inputs and a table pair 150 into its channel, each with room for
-# about five hold buffers and the wires that leave it.
+# A bank pair brings 290 inputs and 128 outputs into its channel, and a table pair 150 inputs,
+# each with room for about five hold buffers on each input and the wires that leave it.
 set table_channel 10.0
 set pin_pitch_ahb [expr {4 * $m5_pitch}]
 set ahb_ports [concat [get_ports hclk] [get_ports {hresetn hsel}] [get_ports {haddr[*]}] \

@@ -9,11 +9,14 @@ set block [ord::get_db_block]
 set reports $build_dir/reports
 
 # Routing layers
-# Signals and clocks take M2 to M7. The router would take every net of the clock network to the
-# clock layers, and 4,457 nets on M6 and M7 overflowed, so the trunk keeps M6 and M7 by its rule
-# and the rule report. A quarter of the M6 and M7 tracks is already reserved, so the adjustment
-# is small.
-set_routing_layers -signal M2-M7 -clock M2-M7
+# The global router takes its clock nets from the timer's clock network: with the functional
+# constraints it found 4,457, every net of the tree, and overflowed M6 and M7 (run R3). A clock
+# defined for routing alone, whose network stops at the inputs of the sixteen taps, leaves the
+# trunk nets as its only clock nets, and those take M6 and M7. Signals take M2 to M7. A quarter of
+# the M6 and M7 tracks is reserved already, so the adjustment is small.
+create_clock -name trunk_route -period 1000 [get_ports clk]
+set_disable_timing [get_cells clk_htree_4_*]
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.10
 
 # Keep the double-spacing rule on the trunk only
@@ -28,8 +31,10 @@ foreach net [$block getNets] {
 puts "Clock trunk: [llength $trunk] nets, rule taken off $leaf_rules leaf nets"
 
 # Route globally
-# Overflow that the router's rounds leave is handed to the detailed router and written to the summary.
+# Detailed routing starts only from a global route without overflow. With ROUTE_ALLOW_OVERFLOW=1
+# the stage goes on regardless, and the overflow is written to the summary.
 pin_access
+file delete -force $reports/route_congestion.rpt
 global_route -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose
 write_db $build_dir/5_1_grt.odb
 write_guides $build_dir/route.guide
@@ -40,6 +45,10 @@ if {[file exists $reports/route_congestion.rpt]} {
     close $congestion_file
 }
 puts "Global route: $overflow_marks congested edges left"
+if {$overflow_marks && !([info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $::env(ROUTE_ALLOW_OVERFLOW))} {
+    error "global route left $overflow_marks congested edges; detailed routing not started"
+}
+delete_clock [get_clocks trunk_route]
 
 # Repair antennas
 # The kit's LEF has no antenna rules, so the check is expected to find nothing.
