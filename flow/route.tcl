@@ -4,6 +4,7 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/trunk.tcl
 read_stage $build_dir/4_cts.odb
 source [file dirname [info script]]/setup_rules.tcl
+source $build_dir/rules/yield_rules.tcl
 
 set block [ord::get_db_block]
 set reports $build_dir/reports
@@ -63,6 +64,9 @@ set_thread_count 8
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build_dir/route_maze.log \
     -drc_report_iter_step 10 -verbose 1
 
+# Save the routed database before the checks
+write_db $build_dir/5_route.odb
+
 # Count the violations that are left
 set violations 0
 set drc_file [open $reports/route_drc.rpt]
@@ -98,9 +102,8 @@ puts "trunk_problems $trunk_problems"
 report_design_area
 sta::redirect_file_end
 
-# Keep the routed database whatever is left
+# Report what is left
 # Sign-off and the rule report judge what remains, so an open item does not stop the flow.
 if {$violations || $unrouted || $trunk_problems || $overflow_marks} {
     puts "Warning: route left $overflow_marks congested edges, $violations violations, $unrouted unrouted nets and $trunk_problems trunk pieces off the rule"
 }
-write_db $build_dir/5_route.odb

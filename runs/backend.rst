@@ -108,5 +108,81 @@ Detailed routing of R4 started from that overflow at 8 threads. The first iterat
    iteration 5    3,271 violations   about 6 minutes an iteration from here
 
 The count fell by about a tenth an iteration, so the router would need many more iterations and
-would likely stop with violations left in the bank channels. R4 was still routing when this record
-was written, and its end state is not recorded here.
+would likely stop with violations left in the bank channels. R4 was still routing when the session
+that ran it ended, which stopped it, so its end state is unknown.
+
+Wider bank channels (P6, C9, R5)
+--------------------------------
+
+The floorplan now gives each bank pair a 20 um channel in place of 10 um. The readout band moves
+26.65 um west to make room, and the placer fills the channels only along the pin edges. Placement P6
+met timing (+0.87 ps, TNS 0, 9,744 um2) and the tree C9 on it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C8 (on P5)
+     - C9 (on P6)
+   * - Setup WNS at SS, ps
+     - +4.2
+     - +5.6
+   * - Hold WNS at FF and SS, ps
+     - -0.4, +0.3
+     - 0.0, +8.9
+   * - Cluster arrivals at SS after balancing, ps
+     - 316 to 347
+     - 325.5 to 356.9
+   * - Balance buffers
+     - 1,010
+     - 1,407
+   * - Hold buffers
+     - 4,340
+     - 4,962
+   * - Port registers, worst offset from the mean at SS, ps
+     - +26.2
+     - +14.4
+   * - Design area, um2 (utilization)
+     - 11,188 (61%)
+     - 11,266 (61%)
+
+The routing stage now defines a clock for routing alone on ``clk`` and disables the sixteen taps'
+arcs, so that the timer's clock network, from which the global router takes its clock nets, ends at
+the taps. The router then found exactly the 17 trunk nets (GRT-0019) and took them to M6 and M7,
+while every other net routes on M2 to M7. Global routing of C9 finished in 38 seconds with no
+overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              468896        220804           47.09%             0 /  0 /  0
+   M3              671678        262368           39.06%             0 /  0 /  0
+   M4              503699        114733           22.78%             0 /  0 /  0
+   M5              494374         42954            8.69%             0 /  0 /  0
+   M6              186986         23643           12.64%             0 /  0 /  0
+   M7              186882         12822            6.86%             0 /  0 /  0
+
+Detailed routing at 8 threads then converged in 61 minutes::
+
+   iteration   0      1      2      3    4    5    6    7    8    9   10   11   12   13   14
+   violations  23,750 4,445  3,409  600  400  262  148  101  101  101  40   31   2    2    0
+
+The first run of this stage (R5a) reached 0 violations and then stopped on an error in the trunk
+check, which read the rule data before loading it, so its database was never written. The stage now
+loads the data and writes ``5_route.odb`` right after the detailed router. R5 is the same run again,
+which repeats R5a's iterations exactly at the same thread count.
+
+R5 left no violation, no unrouted net and no antenna violation. The trunk check of the stage found
+684.7 um of trunk wire on M6 and M7, all on phase 2 tracks, and 25.6 um below M6, of which one piece
+is longer than a via landing: 4.86 um of ``clk_htree_3_6_out`` on M5 at x 100.284 um, from y 82.320
+to 87.180 um, in the channel of the first bank pair. The rule that the trunk runs on M6 and M7 only
+is therefore not met by that piece.
+
+Scan reorder by cluster (C9r, not adopted)
+------------------------------------------
+
+A step that reorders chains 0 to 14 after balancing, so that consecutive flops share a leaf clock
+net, was tried on a checkpoint of C9 taken before the repair. It halved the cluster changes along
+the chains (6,899 to 3,799) and cut the hold buffers ahead of scan inputs from 812 to 391, but the
+hold buffers as a whole fell only from 4,962 to 4,600, and hold at FF ended at -0.20 ps. The buffers
+ahead of functional D pins (893) did not change, so most of the hold repair is on functional paths
+between clusters, whose arrivals spread by 31 ps at SS. The step was not adopted, since it would not
+repay another route. Closer balancing of the clusters is the next lever on the hold buffers.

@@ -97,3 +97,8 @@ input_ns = [0.0, 4.000]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 4.000]
+
+# Macro power beyond the Liberty share at the workload: each bank draws 4 mW and each table 1.5 mW
+[power]
+macro_mw.fakeregfile_128x64 = 3.25
+macro_mw.fakeram7_256x32 = 1.32
