@@ -9,7 +9,7 @@ STREAM_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
 	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: cts route finish gds views eco
+.PHONY: cts route finish gds views eco final
 
 # Clock tree, balance and timing repair
 cts: $(BUILD)/4_cts.odb
@@ -32,13 +32,13 @@ $(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(call stamp,finish,flow/finish.tcl f
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sdc $(BUILD)/6_final_ss.spef $(BUILD)/6_final_ff.spef: $(BUILD)/6_final.odb
 
-# GDS from the final DEF and the cell layouts
+# GDS from a finished DEF and the cell layouts
 # The SRAM abstracts have no layout, so their cells stay empty.
-gds: $(BUILD)/6_final.gds
+gds: $(BUILD)/7_final.gds
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(call stamp,gds,scripts/stream_gds.py)
+$(BUILD)/%_final.gds: $(BUILD)/%_final.def $(call stamp,gds,scripts/stream_gds.py)
 	mkdir -p $(LOGS)
-	set -o pipefail; log=$(LOGS)/6_gds-$$(date +%Y%m%d-%H%M%S).log; ln -sf $$(basename $$log) $(LOGS)/6_gds.log; \
+	set -o pipefail; log=$(LOGS)/$*_gds-$$(date +%Y%m%d-%H%M%S).log; ln -sf $$(basename $$log) $(LOGS)/$*_gds.log; \
 		$(KLAYOUT_PYTHON) scripts/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $< --top gms \
 		--lef $(STREAM_LEFS) --gds $(STREAM_GDS) --allow-empty 'fake.*' --out $@ 2>&1 | tee $$log || { rm -f $@; exit 1; }
 
@@ -46,13 +46,13 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(call stamp,gds,scripts/stream_gds.p
 views: $(VIEWS)/gms_ss.lib $(VIEWS)/gms_ff.lib $(VIEWS)/gms.lef
 
 $(VIEWS)/gms_ss.lib: export VIEW_CORNER = SS
-$(VIEWS)/gms_ss.lib: $(BUILD)/6_final.odb $(call stamp,views,flow/views.tcl flow/load.tcl constraints/gms_func.sdc)
+$(VIEWS)/gms_ss.lib: $(BUILD)/7_final.odb $(call stamp,views,flow/views.tcl flow/load.tcl constraints/gms_func.sdc)
 	$(call stage,views,views_ss)
 
 $(VIEWS)/gms.lef: $(VIEWS)/gms_ss.lib
 
 $(VIEWS)/gms_ff.lib: export VIEW_CORNER = FF
-$(VIEWS)/gms_ff.lib: $(BUILD)/6_final.odb $(call stamp,views,flow/views.tcl flow/load.tcl constraints/gms_func.sdc)
+$(VIEWS)/gms_ff.lib: $(BUILD)/7_final.odb $(call stamp,views,flow/views.tcl flow/load.tcl constraints/gms_func.sdc)
 	$(call stage,views,views_ff)
 
 # Timing ECO on the final database
@@ -60,3 +60,13 @@ eco: $(BUILD)/7_eco.odb
 
 $(BUILD)/7_eco.odb: $(BUILD)/6_final.odb $(call stamp,eco,flow/eco.tcl flow/trunk.tcl flow/load.tcl)
 	$(call stage,eco,7_eco)
+
+# Fill, netlist, constraints and parasitics of the repaired database, which sign-off reads
+final: $(BUILD)/7_final.odb
+
+$(BUILD)/7_final.odb: export FINISH_SOURCE = 7_eco
+$(BUILD)/7_final.odb: export FINISH_TARGET = 7_final
+$(BUILD)/7_final.odb: $(BUILD)/7_eco.odb $(call stamp,finish,flow/finish.tcl flow/load.tcl constraints/gms_func.sdc)
+	$(call stage,finish,7_final) || { rm -f $@; exit 1; }
+
+$(BUILD)/7_final.def $(BUILD)/7_final.v $(BUILD)/7_final.sdc $(BUILD)/7_final_ss.spef $(BUILD)/7_final_ff.spef: $(BUILD)/7_final.odb

@@ -7,6 +7,7 @@ set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "6_
 read_stage $build_dir/$eco_source.odb {SS FF}
 read_constraints
 source [file dirname [info script]]/setup_rules.tcl
+source $build_dir/rules/yield_rules.tcl
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -48,8 +49,36 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
+
+# Buffer every input port that meets logic directly
+# Timing repair removed some port buffers, and each switching port needs one.
+set port_buffers 0
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_name $port]
+    if {$name in {clk hclk}} {
+        continue
+    }
+    set bterm [$block findBTerm $name]
+    set loads [get_pins -of_objects [get_nets [[$bterm getNet] getName]] -filter "direction == input"]
+    if {[llength $loads] == 1 && [get_property [get_cells -of_objects $loads] ref_name] in {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location $location \
+        -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
+    incr port_buffers
+}
+puts "ECO: $port_buffers input ports buffered"
+
+# Repair slew and setup without new buffers on data paths
+# Rebuffering needs trees from the global routes, which the incremental router does not give
+# for every net (RSZ-0074), so setup is repaired by sizing, threshold swaps and pin swaps.
+if {[catch {repair_design} message]} {
+    puts "ECO: repair_design stopped: $message"
+}
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin 5 -skip_buffer_removal
 
 # Legalize only the new and resized cells
 # Every other cell is locked, so the routing around it stays valid.
@@ -96,7 +125,8 @@ close $drc_file
 set trunk_problems [check_trunk [trunk_nets] $reports/eco_trunk.rpt]
 
 # Fill and connect
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
