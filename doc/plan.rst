@@ -297,6 +297,24 @@ Scan
 ~~~~
 
 Every flop is replaced by its scan twin after the floorplan, and sixteen chains of near-equal length
-are stitched by location after global placement. Chains 0 to 14 hold the ``clk`` flops and chain 15
-the ``hclk`` flops, so that no chain changes clock domain. The ASAP7 scan flop has only an inverted
-output, so a chain inverts at every flop it passes. ``scan_en`` forces every memory enable off.
+are stitched by location after global placement. Chains 0 to 14 hold ``clk`` flops only. Chain 15
+starts with the ``hclk`` flops and goes on through the lockup latch ``scan_lockup_15`` into ``clk``
+flops, because the fabric flops alone would make a chain a quarter as long as the others. The ASAP7
+scan flop has only an inverted output, so a chain inverts at every flop it passes. ``scan_en`` forces
+every memory enable off. No chain may end on the first stage of a synchronizer.
+
+Routing and timing repair
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals and clocks are routed on M2 to M7. For global routing only, a clock is defined on ``clk``
+whose network stops at the sixteen taps, so that the router takes the 17 trunk nets, and only
+those, to M6 and M7 with double spacing. Detailed routing starts only from a global route without
+overflow.
+
+Placement estimates the routed data paths too fast, by up to 84 ps at SS in run F1, so the routed and filled
+block is extracted and repaired once more (``flow/eco.tcl``). The repair buffers input ports that
+meet logic directly, fixes slew, repairs setup by sizing and threshold swaps only, and hold with a
+5 ps margin. Only new and resized cells are legalized, the wires of every net whose pins changed
+are removed, and the incremental global router and the detailed router rebuild them. The repaired
+block is then filled and extracted again, and that database (``7_final``) is the one that you sign
+off and hand on.

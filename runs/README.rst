@@ -119,6 +119,66 @@ mode does; the flow figures leave it free. Area is standard cells and macros as 
      - see backend.rst
      - 11,188
      - backend.rst
+   * - P6
+     - 1224597
+     - placement with 20 um bank channels
+     - +0.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,744
+     - backend.rst
+   * - C9
+     - 1224597
+     - clock tree and repair on P6
+     - +5.6
+     - 0
+     - 0.0 at FF
+     - not run
+     - not run
+     - 11,266
+     - backend.rst
+   * - C9r
+     - on a checkpoint of C9, not committed
+     - scan chains reordered by cluster before the repair
+     - +5.4
+     - 0
+     - -0.2 at FF
+     - not run
+     - not run
+     - 11,239
+     - backend.rst
+   * - R5a, R5
+     - 1224597, 3e0e72b
+     - global and detailed route of C9 (R5a lost its database to a script error)
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 11,266
+     - backend.rst
+   * - F1
+     - 3e0e72b with the filler fix of c4a094b
+     - fill and extraction of R5
+     - -83.8 (extracted)
+     - -13.87
+     - -3.8 at FF
+     - 0
+     - 0
+     - 11,266
+     - backend.rst
+   * - W1
+     - as F1
+     - whole ``signoff run`` on F1
+     - -83.8
+     - 
+     - -3.8 at FF
+     - 
+     - DRC passed
+     - 11,266
+     - backend.rst, signoff/w1_console.txt
 
 Bench runs are ``signoff run`` on the RTL, with the checks named.
 

@@ -186,3 +186,52 @@ hold buffers as a whole fell only from 4,962 to 4,600, and hold at FF ended at -
 ahead of functional D pins (893) did not change, so most of the hold repair is on functional paths
 between clusters, whose arrivals spread by 31 ps at SS. The step was not adopted, since it would not
 repay another route. Closer balancing of the clusters is the next lever on the hold buffers.
+
+Finishing and the first whole sign-off (F1, W1)
+-----------------------------------------------
+
+The finishing stage filled R5 with 243,792 filler cells of all three threshold voltages, after a
+first attempt stopped because the placer had no RVT filler (DPL-0050), and extracted it. On the
+extracted wires the flow read, with ``scan_en`` free::
+
+   setup at SS   WNS  -83.75 ps   TNS -13.87 ns
+   hold at FF    WNS   -3.82 ps   TNS  -0.05 ns
+   hold at SS    WNS   +7.42 ps
+
+The clock tree kept its balance through routing. For each of 11,233 register clock pins, the
+arrival at SS on the extracted wires of F1 lies 20.9 ps (standard deviation 2.1 ps) below the
+estimate of C9, so the skew is unchanged. The setup loss is in the data paths: the worst one, from
+``merged[379]`` to ``half[285]`` of the merge unit, now takes 955 ps from clock pin to D pin.
+
+Run W1 is ``signoff run signoff/gms.toml -j 8 --record``, whole, on ``6_final`` of F1 and its GDS,
+at commit 3e0e72b with the filler fix of the next commit. It took 70 minutes and ended in
+SIGNOFF FAIL with 23 checks passed and five failed. Its console is in ``signoff/w1_console.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - W1
+   * - structure
+     - 127 unread inputs not listed: ``htrans[0]`` and the track-address bits 47 to 34 of each
+       candidate
+   * - crossings
+     - 79 crossings with no entry: ``rst_n``, the bridge handshake, its held address and data, the
+       read data and the core reset into the fabric side
+   * - ir
+     - VDD passed, VSS 4.55% (31.9 mV) at ``u_iso/u_bank3/u_ram``, limit 2.5%
+   * - slack
+     - setup at SS -83.8 ps, 581 of 22,073 endpoints; hold at FF -3.8 ps, 62 endpoints in func
+       and 51 in shift, all scan-input paths
+   * - electrical
+     - 152 pins over the slew limit at SS, the worst the test-enable pins of clock gates in
+       ``u_sort9`` (0.50 ns against 0.32 ns); 36 input ports meet logic with no buffer
+   * - passed
+     - lock, design, bench, coverage, mutants, gatesim, equiv, rtl, size, placement, macros, grid,
+       routing, power, parasitics, corners, clocks, sdc, constrained, exceptions, drc, lvs, goals
+
+The DRC deck ran on 41 of the die's 204 windows, and 17,625 markers in 14 rules that stock blocks
+also break were not judged. LVS traced the GDS's metal and vias to the cells' pins, since the kit
+has no LVS deck, and took the SRAMs as their LEF pins. The workload's power was 32.4 mW, 19.6 mW of
+it in the macros. The first two fails are entries that the configuration lacked, and the next
+commits list them.

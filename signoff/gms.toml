@@ -156,5 +156,5 @@ reason = "held from its access until the next one, and taken on hclk only when t
 
 # Macro power beyond the Liberty share at the workload: each bank draws 4 mW and each table 1.5 mW
 [power]
-macro_mw.fakeregfile_128x64 = 3.25
-macro_mw.fakeram7_256x32 = 1.32
+macro_mw.fakeregfile_128x64 = 3.16
+macro_mw.fakeram7_256x32 = 1.19
