@@ -110,10 +110,10 @@ ci:
 
 # Whole sign-off of the routed block, then the project checks
 # Every check runs, however many fail, and the target fails if any did.
-signoff: $(BUILD)/7_final.odb $(BUILD)/7_final.gds views
+signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds views
 	status=0; \
 	signoff run signoff/gms.toml -j $(NUM_CORES) || status=1; \
-	$(MAKE) CHECK_DB=$(BUILD)/7_final.odb checks checks-bad || status=1; \
+	$(MAKE) CHECK_DB=$(BUILD)/6_final.odb checks checks-bad || status=1; \
 	exit $$status
 
 clean:

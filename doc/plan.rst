@@ -311,10 +311,9 @@ whose network stops at the sixteen taps, so that the router takes the 17 trunk n
 those, to M6 and M7 with double spacing. Detailed routing starts only from a global route without
 overflow.
 
-Placement estimates the routed data paths too fast, by up to 84 ps at SS in run F1, so the routed and filled
-block is extracted and repaired once more (``flow/eco.tcl``). The repair buffers input ports that
-meet logic directly, fixes slew, repairs setup by sizing and threshold swaps only, and hold with a
-5 ps margin. Only new and resized cells are legalized, the wires of every net whose pins changed
-are removed, and the incremental global router and the detailed router rebuild them. The repaired
-block is then filled and extracted again, and that database (``7_final``) is the one that you sign
-off and hand on.
+Placement estimates the routed data paths too fast, by up to 84 ps at SS in run F1, so the routed
+and filled block is extracted and repaired once more (``flow/eco.tcl``). The repair swaps cells to
+faster threshold flavours on failing setup paths and launching flops to slower ones on hold misses,
+because the flavours of a cell share one layout. The repaired block is filled and extracted again
+as ``7_final``. This repair is not yet in the sign-off chain: its swaps left 655 nets open in run W2,
+so you sign off and hand on ``6_final``.

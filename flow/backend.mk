@@ -34,7 +34,7 @@ $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sdc $(BUILD)/6_final_ss
 
 # GDS from a finished DEF and the cell layouts
 # The SRAM abstracts have no layout, so their cells stay empty.
-gds: $(BUILD)/7_final.gds
+gds: $(BUILD)/6_final.gds
 
 $(BUILD)/%_final.gds: $(BUILD)/%_final.def $(call stamp,gds,scripts/stream_gds.py)
 	mkdir -p $(LOGS)
@@ -46,22 +46,23 @@ $(BUILD)/%_final.gds: $(BUILD)/%_final.def $(call stamp,gds,scripts/stream_gds.p
 views: $(VIEWS)/gms_ss.lib $(VIEWS)/gms_ff.lib $(VIEWS)/gms.lef
 
 $(VIEWS)/gms_ss.lib: export VIEW_CORNER = SS
-$(VIEWS)/gms_ss.lib: $(BUILD)/7_final.odb $(call stamp,views,flow/views.tcl flow/load.tcl constraints/gms_func.sdc)
+$(VIEWS)/gms_ss.lib: $(BUILD)/6_final.odb $(call stamp,views,flow/views.tcl flow/load.tcl constraints/gms_func.sdc)
 	$(call stage,views,views_ss)
 
 $(VIEWS)/gms.lef: $(VIEWS)/gms_ss.lib
 
 $(VIEWS)/gms_ff.lib: export VIEW_CORNER = FF
-$(VIEWS)/gms_ff.lib: $(BUILD)/7_final.odb $(call stamp,views,flow/views.tcl flow/load.tcl constraints/gms_func.sdc)
+$(VIEWS)/gms_ff.lib: $(BUILD)/6_final.odb $(call stamp,views,flow/views.tcl flow/load.tcl constraints/gms_func.sdc)
 	$(call stage,views,views_ff)
 
 # Timing ECO on the final database
 eco: $(BUILD)/7_eco.odb
 
-$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb $(call stamp,eco,flow/eco.tcl flow/trunk.tcl flow/load.tcl)
+$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb $(call stamp,eco,flow/eco.tcl flow/load.tcl constraints/gms_func.sdc)
 	$(call stage,eco,7_eco)
 
-# Fill, netlist, constraints and parasitics of the repaired database, which sign-off reads
+# Fill, netlist, constraints and parasitics of the repaired database
+# Sign-off still reads 6_final, because the threshold swaps of the ECO left 655 nets open (run W2).
 final: $(BUILD)/7_final.odb
 
 $(BUILD)/7_final.odb: export FINISH_SOURCE = 7_eco

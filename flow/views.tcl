@@ -10,7 +10,7 @@ set scene [string tolower $corner]
 set views_dir $build_dir/views
 file mkdir $views_dir
 set ::clock_tree_built 1
-read_stage $build_dir/7_final.odb [list $corner]
+read_stage $build_dir/6_final.odb [list $corner]
 
 # Read the constraints without the port drivers
 # The timing model would count the clock port's driving cell into every arc, so the views
@@ -25,7 +25,7 @@ foreach line [split [read $source_file] "\n"] {
 close $source_file
 close $copy_file
 read_constraints $views_dir/gms_views.sdc
-read_spef $build_dir/7_final_$scene.spef
+read_spef $build_dir/6_final_$scene.spef
 set_propagated_clock [all_clocks]
 
 # Write the timing model

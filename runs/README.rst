@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each run below was made with the flow and RTL of the commit named, on 8 threads. WNS and TNS are
+Each run below was made with the flow and RTL of the commit named, on 8 threads. ``signoff.csv``
+holds the figures of run W1, written by ``signoff run --record``. WNS and TNS are
 setup at the SS corner with 5% OCV, 10% on the SRAMs and 30 ps uncertainty, estimated from placement
 until the tree is built. The functional figures hold ``scan_en`` at 0, as sign-off's functional
 mode does; the flow figures leave it free. Area is standard cells and macros as the placer reports it.
@@ -179,6 +180,36 @@ mode does; the flow figures leave it free. Area is standard cells and macros as 
      - DRC passed
      - 11,266
      - backend.rst, signoff/w1_console.txt
+   * - E1, E2
+     - c4a094b
+     - timing ECO on F1 with new cells, stopped (RSZ-0074, then DRT-1231)
+     - +5.2 (E2, estimate)
+     - 0
+     - +5.0 at FF (E2, estimate)
+     - 
+     - 1,634 when stopped
+     - 
+     - backend.rst
+   * - E3
+     - the commit after cbbe4f8
+     - timing ECO on F1 by threshold swaps
+     - -3.9
+     - -0.004
+     - -3.0 at FF
+     - 
+     - no wire changed
+     - 11,266
+     - backend.rst
+   * - F2, W2
+     - the commit after cbbe4f8
+     - fill and extraction of E3, then whole ``signoff run``, stopped after LVS
+     - +8.9
+     - 0
+     - -10.2 at FF
+     - 
+     - 655 nets open
+     - 11,266
+     - backend.rst, signoff/w2_partial_console.txt
 
 Bench runs are ``signoff run`` on the RTL, with the checks named.
 

@@ -235,3 +235,56 @@ also break were not judged. LVS traced the GDS's metal and vias to the cells' pi
 has no LVS deck, and took the SRAMs as their LEF pins. The workload's power was 32.4 mW, 19.6 mW of
 it in the macros. The first two fails are entries that the configuration lacked, and the next
 commits list them.
+
+Timing repair on the routed block (E1 to E3)
+--------------------------------------------
+
+E1 ran the first ECO stage on F1: setup repair with every move, on the incremental global routes.
+It stopped in the first pass, where rebuffering found no tree in the global routes of a net
+(RSZ-0074).
+
+E2 buffered the input ports that meet logic directly (151, a wider test than sign-off's, which
+counted 36), repaired slew, and repaired setup without buffers. On the extracted wires, with new
+nets estimated from wire-load models (EST-0027), setup went from -83.75 ps to +5.19 ps with 221
+cells resized, 179 of them threshold swaps. Hold repair with a 5 ps margin then added 1,437
+buffers, and 3,021 nets lost their wires. The detailed router brought the violations down to 7,725
+and 1,634 in its first two iterations and then stopped on a pin without access point
+(DRT-1231 on ``u_input/cand_reg[256]/D``), after 40 minutes, without a database.
+
+E3 repairs by threshold swaps alone. The flavours of a cell share one layout, so no wire changes
+and no routing is needed. Setup is repaired by the resizer's threshold-swap move, and each hold
+miss by making its launching flop slower where that flop's own setup paths keep 5 ps. Slew and the
+port buffers are left open, since both need new cells.
+
+On F1's extracted wires, E3's threshold swaps took setup at SS from -83.75 ps to +3.05 ps with 248
+cells swapped to a faster flavour. The hold step then found 61 launching flops behind hold misses
+at FF and made 58 of them RVT. Its setup test looks only at the paths that start at the flop, and
+the slower flop's larger setup time cost one path that ends at it, so E3 ended with::
+
+   setup at SS   WNS  -3.89 ps   TNS -3.89 ps
+   hold at FF    WNS  -3.02 ps   TNS -3.83 ps   (three flops whose own setup left no room)
+
+These are the flow's figures with ``scan_en`` free. The test should cover the paths into the flop
+as well, and the hold misses that remain need delay cells, so they are left to the next pass.
+
+The finishing stage then filled and extracted E3's database again as ``7_final`` (run F2). On its
+own extraction the swapped cells read differently from E3's estimate, since the resizer had timed
+the nets of swapped cells on its own estimates::
+
+   setup at SS   WNS  +8.88 ps   TNS 0
+   hold at FF    WNS -10.25 ps   TNS -43.0 ps
+   hold at SS    WNS  -8.40 ps
+
+The faster flavours that repaired setup also made some short paths faster, and the worst hold
+misses now start at merge-unit registers whose cells were swapped. The swaps for setup must check
+hold at FF as well in the next pass.
+
+Run W2 was the whole ``signoff run`` on ``7_final`` and its GDS. It passed structure (with the
+unread inputs listed), setup in every mode and corner, and the crossings but one, and was stopped
+by hand after LVS, because the metal trace found 655 of 62,779 nets open (for example
+``load_slew1029/Y`` no longer reaching ``load_slew1027/A``) and extraction found the same 655 nets
+without full parasitics. Their count matches the nets of the 306 swapped cells, so the swaps, made
+with the global router open for incremental work to avoid its crash, lost those nets' wires. Hold
+misses moved to the merge unit (-10.2 ps at FF, 12 endpoints in each mode). The partial console is
+in ``signoff/w2_partial_console.txt``. Sign-off therefore stays on ``6_final`` and run W1, and the
+swap must be redone without the router's callbacks, with a hold check on every setup swap.

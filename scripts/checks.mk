@@ -6,7 +6,7 @@ CHECK_BAD := $(CHECKS)/bad
 CHECK_THREADS := 3
 
 # Inputs, each of which can be given on make's command line
-CHECK_DB ?= $(BUILD)/7_final.odb
+CHECK_DB ?= $(BUILD)/6_final.odb
 SKEW_DB ?= $(CHECK_DB)
 SYNTH_DB ?= $(BUILD)/2_1_floorplan.odb
 FLOORPLAN_DB ?= $(BUILD)/2_floorplan.odb

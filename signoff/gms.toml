@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/gms/1_synth.v"
-odb = "build/gms/7_final.odb"
-gds = "build/gms/7_final.gds"
+odb = "build/gms/6_final.odb"
+gds = "build/gms/6_final.gds"
 
 [[mode]]
 name = "func"
