@@ -191,7 +191,7 @@ mode does; the flow figures leave it free. Area is standard cells and macros as 
      - 
      - backend.rst
    * - E3
-     - the commit after cbbe4f8
+     - b2f542b
      - timing ECO on F1 by threshold swaps
      - -3.9
      - -0.004
@@ -201,7 +201,7 @@ mode does; the flow figures leave it free. Area is standard cells and macros as 
      - 11,266
      - backend.rst
    * - F2, W2
-     - the commit after cbbe4f8
+     - b2f542b
      - fill and extraction of E3, then whole ``signoff run``, stopped after LVS
      - +8.9
      - 0
@@ -210,6 +210,16 @@ mode does; the flow figures leave it free. Area is standard cells and macros as 
      - 655 nets open
      - 11,266
      - backend.rst, signoff/w2_partial_console.txt
+   * - K1
+     - the commit after b2f542b
+     - project checks on ``6_final``: scan shift, skew, SLVT share, rule report, reset, utilization
+     - 
+     - 
+     - 
+     - 
+     - rule report: 135 trunk pieces
+     - 
+     - backend.rst
 
 Bench runs are ``signoff run`` on the RTL, with the checks named.
 

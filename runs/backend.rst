@@ -288,3 +288,34 @@ with the global router open for incremental work to avoid its crash, lost those 
 misses moved to the merge unit (-10.2 ps at FF, 12 endpoints in each mode). The partial console is
 in ``signoff/w2_partial_console.txt``. Sign-off therefore stays on ``6_final`` and run W1, and the
 swap must be redone without the router's callbacks, with a hold check on every setup swap.
+
+Project checks on the routed block (K1)
+---------------------------------------
+
+K1 ran the project's checks on ``6_final`` (``make CHECK_DB=build/gms/6_final.odb`` with the targets
+below). Each check's bad input had been seen to fail before; the rule report's bad inputs ran again
+here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scan-shift``
+     - PASS, all 16 chains of 652 to 653 flops shift, chain 15 through its lockup latch
+   * - ``clock-skew``
+     - PASS, 42.3 ps at SS (311.1 to 353.4 ps) and 25.5 ps at FF over 10,334 registers; port
+       registers -17.8 to +17.9 ps about the mean at SS and -9.4 to +12.2 ps at FF
+   * - ``slvt-share``
+     - PASS, 18.94%
+   * - ``reset-xcheck``, ``utilization``
+     - PASS, PASS (48.10%)
+   * - ``rule-report``
+     - FAIL: rule a 0, rule b 135, rule c 0
+
+The rule script first took every clock net made of buffers, 2,633 nets with those of ``hclk`` and
+the leaf buffers, for the trunk, and reported 8,993 pieces. It now takes the H-tree as the plan
+defines it, 17 nets from ``clk`` through ``clk_feed`` and the ``clk_htree`` buffers to the taps'
+inputs. Its 135 pieces are the via stacks and stubs with which the router reaches the H-tree
+buffers' M1 pins from M6 or M7 away from those pins, and the 4.86 um M5 piece of
+``clk_htree_3_6_out``.

@@ -3,7 +3,7 @@
 set database $::env(CHECK_DB)
 set rules_file $::env(CHECK_RULES)
 set report_file $::env(CHECK_REPORT)
-set clock_ports [expr {[info exists ::env(CHECK_CLOCKS)] ? $::env(CHECK_CLOCKS) : {clk hclk}}]
+set clock_ports [expr {[info exists ::env(CHECK_CLOCKS)] ? $::env(CHECK_CLOCKS) : {clk}}]
 # A trunk net may leave M6 and M7, or its own track, only within this reach of one of its
 # pins: one reservation period, so that a via stack can reach the nearest trunk track.
 set pin_reach 256
@@ -78,9 +78,9 @@ proc tracks_between {data low high} {
 }
 
 # Find the clock trunk
-# A trunk net drives only buffers and inverters, from a clock port down to the last buffer
-# above the leaf clusters. The search goes through clock gates, whose outputs start trees of
-# their own, but a net that drives a gate or a register is a leaf net.
+# The trunk is the H-tree: the nets from the clock port through the feed buffer and the H-tree
+# buffers (clk_feed, clk_htree_LEVEL_INDEX) down to the inputs of the taps. A net that drives
+# anything else is a leaf net, routed below M6 like a signal.
 set queue {}
 foreach port $clock_ports {
     set bterm [$block findBTerm $port]
@@ -99,28 +99,24 @@ while {[llength $queue]} {
     }
     dict set seen [$net getName] 1
     set loads 0
-    set buffers_only 1
+    set tree_only 1
     set next {}
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT"} {
             continue
         }
         incr loads
-        set master [[$iterm getInst] getMaster]
-        if {[string match ICG* [$master getName]]} {
-            set buffers_only 0
-            lappend queue [[[$iterm getInst] findITerm GCLK] getNet]
-        } elseif {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]] && ![$master isBlock]} {
+        if {[regexp {^clk_(feed|htree_\d+_\d+)$} [[$iterm getInst] getName]]} {
             foreach output [[$iterm getInst] getITerms] {
                 if {[$output getIoType] eq "OUTPUT"} {
                     lappend next [$output getNet]
                 }
             }
         } else {
-            set buffers_only 0
+            set tree_only 0
         }
     }
-    if {$loads && $buffers_only} {
+    if {$loads && $tree_only} {
         lappend trunk $net
         lappend queue {*}$next
     }
