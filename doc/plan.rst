@@ -279,6 +279,13 @@ spacing to a reserved track. Each crossing of an M5 and an M8 strap of one net g
 single cuts with short minimum-width M6 and M7 pieces on phase 1 or 3 tracks. A macro grid of M5
 straps reaches the macros' M4 supply pins.
 
+Each bank is taken to draw 4 mW and each table 1.5 mW at the workload. Liberty gives the fake
+macros only their clock-pin and input energies and a leakage of 0.129 mW, which come to 0.835 to
+0.843 mW for a bank and 0.307 mW for a table in the workload of run W1. Sign-off adds the rest as
+a constant for each macro (``power.macro_mw``): 4 - 0.839 = 3.16 mW for a bank and
+1.5 - 0.307 = 1.19 mW for a table. With these, run P1 gives 3.995 to 4.003 mW a bank, 1.497 mW a
+table and 31.8 mW for the block.
+
 Clock tree
 ~~~~~~~~~~
 

@@ -220,6 +220,16 @@ mode does; the flow figures leave it free. Area is standard cells and macros as 
      - rule report: 135 trunk pieces
      - 
      - backend.rst
+   * - P1
+     - 9042416
+     - ``signoff run --only structure,crossings,slack,electrical,power,ir`` on ``6_final``
+     - -83.8
+     - 
+     - -3.8 at FF
+     - 
+     - 
+     - 11,266
+     - backend.rst
 
 Bench runs are ``signoff run`` on the RTL, with the checks named.
 

@@ -319,3 +319,13 @@ defines it, 17 nets from ``clk`` through ``clk_feed`` and the ``clk_htree`` buff
 inputs. Its 135 pieces are the via stacks and stubs with which the router reaches the H-tree
 buffers' M1 pins from M6 or M7 away from those pins, and the 4.86 um M5 piece of
 ``clk_htree_3_6_out``.
+
+Pending rows and final macro power (P1)
+---------------------------------------
+
+P1 ran the checks that failed in W1 (structure, crossings, slack, electrical, power, ir) on
+``6_final`` rebuilt by the current finishing stage, with the pending rows and the final macro
+power. Every remaining fail matched its row (OPEN), structure passed with the unread inputs listed,
+and the timing figures equalled W1's (-83.754 ps setup, -3.819 ps hold). The block drew 31.8 mW,
+19.0 mW in the macros, each bank 3.995 to 4.003 mW and each table 1.497 mW, and VSS dropped 4.45%
+(31.2 mV) at ``u_iso/u_bank3/u_ram``.
