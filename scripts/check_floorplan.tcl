@@ -226,13 +226,25 @@ if {[file exists $chains_file]} {
             set net [[$inst findITerm $output_pin] getNet]
         }
         # Follow the buffers that repair put before the scan output
+        # The last flop's output can also feed logic, so every buffer among its loads is tried.
         set scan_out_net [[$block findBTerm [dict get $chain scan_out]] getNet]
-        while {$net ne "NULL" && $net ne $scan_out_net} {
-            set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-            if {[llength $sinks] != 1 || ![regexp {^BUF} [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
-                break
+        set frontier [list $net]
+        for {set depth 0} {$depth < 8 && $scan_out_net ni $frontier} {incr depth} {
+            set next {}
+            foreach candidate $frontier {
+                if {$candidate eq "NULL"} {
+                    continue
+                }
+                foreach iterm [$candidate getITerms] {
+                    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                        lappend next [[[$iterm getInst] findITerm Y] getNet]
+                    }
+                }
             }
-            set net [[[[lindex $sinks 0] getInst] findITerm Y] getNet]
+            set frontier $next
+        }
+        if {$scan_out_net in $frontier} {
+            set net $scan_out_net
         }
         if {$scan_out_net ne $net} {
             lappend broken "chain $index at [dict get $chain scan_out]"
