@@ -262,3 +262,9 @@ Bench runs are ``signoff run`` on the RTL, with the checks named.
      - ``.ci/run`` on a clean clone with an empty HOME, ``NUM_CORES=4``
      - passed in about 28 minutes: mutants 27 of 30 (survivors 16, 23 and 94 in control), early
        sign-off PARTIAL with 5 passed
+   * - CI2
+     - 9042416
+     - ``.ci/run`` on a clean clone with an empty HOME
+     - failed at ``check-floorplan`` after the bench passed: the chain trace stopped at
+       ``scan_out[6]``, whose last flop also feeds logic in the quick CI placement. Commit 19049e5
+       traces through every buffer and passes on that placement; CI was not run again on it here.
