@@ -267,4 +267,6 @@ Bench runs are ``signoff run`` on the RTL, with the checks named.
      - ``.ci/run`` on a clean clone with an empty HOME
      - failed at ``check-floorplan`` after the bench passed: the chain trace stopped at
        ``scan_out[6]``, whose last flop also feeds logic in the quick CI placement. Commit 19049e5
-       traces through every buffer and passes on that placement; CI was not run again on it here.
+       traces through every buffer. On the same clone and build, with 19049e5, the steps from
+       ``check-floorplan`` to the end (its bad input, utilization with its bad inputs, early
+       sign-off PARTIAL with 4 passed) then passed. The whole of ``.ci/run`` was not run again.
