@@ -99,3 +99,9 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.39
 max = 1.41
+
+# Outline at the RTL freeze: 48% starting utilization gives 161.784 x 115.560 um
+[[goal]]
+figure = "die_area_um2"
+min = 18600.0
+max = 18790.0
