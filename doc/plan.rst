@@ -286,6 +286,24 @@ a constant for each macro (``power.macro_mw``): 4 - 0.839 = 3.16 mW for a bank a
 1.5 - 0.307 = 1.19 mW for a table. With these, run P1 gives 3.995 to 4.003 mW a bank, 1.497 mW a
 table and 31.8 mW for the block.
 
+The macro grid is sized by the stacks. At 0.63 V a bank draws 6.35 mA, and the drop limit of 2.5%
+leaves 15.75 mV. One stack of single cuts measures 28.2 ohm (11.8 ohm for the V5 cut and 8.2 ohm
+each for V6 and V7, the kit's values, which sign-off also uses), while the bank's M4 pins, its 176
+M4 to M5 vias on each net, the macro straps and the M8 straps add only about 1 mV (run P1). With
+3 mV set aside for these and for the mesh, a bank needs 28.2 x 6.35 / 12.75 = 14 stacks on each
+net, and a table (2.38 mA) needs 6. Four straps of each net cross every macro, 2 um apart, and
+each meets an M8 strap of its net every 5.4 um. A bank therefore gets 24 stacks on each net,
+which carry 0.26 mA each and drop about 7.5 mV, and it still meets the limit with one strap lost.
+A table gets 32. The power grid stage stops when a macro has fewer stacks on a net than it needs.
+
+Two settings keep every strap in place. pdngen runs without its trim step, which would cut each
+M8 strap back to its outermost M9 via. The last VSS M9 strap ends 7 um from the east edge, so the
+trim left bank 3 with 6 VSS stacks and a drop of 4.45% (run I1). The macro straps start 0.6 um
+inside each macro, because banks 1 and 2 stand 0.68 um apart and pdngen drops a strap that comes
+within reach of the neighbouring macro's halo. With both settings, sign-off measures 7.7 to
+7.9 mV (1.1%) at every bank on each net at its 0.7 V supply (run I2, an estimate, because it
+rests on the kit's fake SRAM abstracts).
+
 Clock tree
 ~~~~~~~~~~
 

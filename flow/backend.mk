@@ -9,7 +9,7 @@ STREAM_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
 	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: cts route finish gds views eco final
+.PHONY: cts grt route eco finish gds views
 
 # Clock tree, balance and timing repair
 cts: $(BUILD)/4_cts.odb
@@ -17,17 +17,30 @@ cts: $(BUILD)/4_cts.odb
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(call stamp,cts,flow/cts.tcl flow/trunk.tcl flow/load.tcl flow/setup_rules.tcl constraints/gms_func.sdc)
 	$(call stage,cts,4_cts)
 
+# Global route and repair on its parasitics
+grt: $(BUILD)/5_1_grt.odb
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(call stamp,grt,flow/grt.tcl flow/trunk.tcl flow/load.tcl flow/setup_rules.tcl constraints/gms_func.sdc)
+	$(call stage,grt,5_1_grt)
+
 # Global and detailed routing
 route: $(BUILD)/5_route.odb
 
-$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(call stamp,route,flow/route.tcl flow/trunk.tcl flow/load.tcl flow/setup_rules.tcl)
+$(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(call stamp,route,flow/route.tcl flow/trunk.tcl flow/load.tcl flow/setup_rules.tcl)
 	$(call stage,route,5_route)
+
+# Timing ECO on the routed block
+# The stage stops unless every net is routed and the detailed router left no violation.
+eco: $(BUILD)/5_eco.odb
+
+$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(call stamp,eco,flow/eco.tcl flow/load.tcl flow/setup_rules.tcl constraints/gms_func.sdc)
+	$(call stage,eco,5_eco)
 
 # Fill, netlist, constraints and parasitics
 # The stage writes its database before extraction, so a failure later in it removes the database.
 finish: $(BUILD)/6_final.odb
 
-$(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(call stamp,finish,flow/finish.tcl flow/load.tcl constraints/gms_func.sdc)
+$(BUILD)/6_final.odb: $(BUILD)/5_eco.odb $(call stamp,finish,flow/finish.tcl flow/load.tcl constraints/gms_func.sdc)
 	$(call stage,finish,6_final) || { rm -f $@; exit 1; }
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sdc $(BUILD)/6_final_ss.spef $(BUILD)/6_final_ff.spef: $(BUILD)/6_final.odb
@@ -54,20 +67,3 @@ $(VIEWS)/gms.lef: $(VIEWS)/gms_ss.lib
 $(VIEWS)/gms_ff.lib: export VIEW_CORNER = FF
 $(VIEWS)/gms_ff.lib: $(BUILD)/6_final.odb $(call stamp,views,flow/views.tcl flow/load.tcl constraints/gms_func.sdc)
 	$(call stage,views,views_ff)
-
-# Timing ECO on the final database
-eco: $(BUILD)/7_eco.odb
-
-$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb $(call stamp,eco,flow/eco.tcl flow/load.tcl constraints/gms_func.sdc)
-	$(call stage,eco,7_eco)
-
-# Fill, netlist, constraints and parasitics of the repaired database
-# Sign-off still reads 6_final, because the threshold swaps of the ECO left 655 nets open (run W2).
-final: $(BUILD)/7_final.odb
-
-$(BUILD)/7_final.odb: export FINISH_SOURCE = 7_eco
-$(BUILD)/7_final.odb: export FINISH_TARGET = 7_final
-$(BUILD)/7_final.odb: $(BUILD)/7_eco.odb $(call stamp,finish,flow/finish.tcl flow/load.tcl constraints/gms_func.sdc)
-	$(call stage,finish,7_final) || { rm -f $@; exit 1; }
-
-$(BUILD)/7_final.def $(BUILD)/7_final.v $(BUILD)/7_final.sdc $(BUILD)/7_final_ss.spef $(BUILD)/7_final_ff.spef: $(BUILD)/7_final.odb

@@ -394,8 +394,8 @@ report_clock_skew > $build_dir/reports/cts_skew_before_repair.rpt
 
 # Repair slew, capacitance and fanout, then setup, then hold at both corners
 # The split gates multiply the loads of their enables.
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0
 
 # Legalize the repair buffers

@@ -2,81 +2,266 @@
 
 source [file dirname [info script]]/load.tcl
 set ::clock_tree_built 1
-read_stage $build_dir/6_final.odb {SS FF}
+read_stage $build_dir/5_route.odb {SS FF}
 read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set db [ord::get_db]
 set reports $build_dir/reports
 
-# Read the extracted parasitics of each corner
-foreach corner {ss ff} {
-    read_spef -corner $corner $build_dir/6_final_$corner.spef
+# Check the routed block
+# The ECO changes no wire, so the router's own result must already be clean.
+set violations 0
+set drc_file [open $reports/route_drc.rpt]
+foreach line [split [read $drc_file] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+    }
 }
-report_worst_slack -max
-report_worst_slack -min
+close $drc_file
+proc unrouted_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            lappend found [$net getName]
+        }
+    }
+    return $found
+}
+set unrouted [unrouted_nets]
+puts "Routed block: $violations routing violations, [llength $unrouted] nets without wire"
+if {$violations || [llength $unrouted]} {
+    error "ECO: the routed block has $violations routing violations and [llength $unrouted] unrouted nets"
+}
 
-# Repair setup by threshold swaps alone
-# The three threshold flavours of a cell share one layout, pins included, so a swap leaves every
-# wire valid. New or resized cells would need an incremental route, whose detailed router stopped
-# on a pin without access point next to them (DRT-1231). The global router is opened for
-# incremental work only because a swap outside it crashes in its callback.
-set_routing_layers -signal M2-M7 -clock M6-M7
-global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin 5 -repair_tns 100 -skip_pin_swap \
-    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp
+# Extract the routed wires
+# The kit has one set of extraction rules, so both corners read the same parasitics.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/5_route.spef
+}
+sta::redirect_file_begin $reports/eco_before.rpt
+puts "Timing of the routed block before the ECO, written by flow/eco.tcl"
+report_checks -path_delay max -scenes ss -format slack_only
+report_checks -path_delay min -scenes ff -format slack_only
+report_checks -path_delay min -scenes ss -format slack_only
+report_tns -max
+report_tns -min
+sta::redirect_file_end
+puts [read [open $reports/eco_before.rpt]]
 
-# Slow the launching flop of each hold miss
-# The misses are scan shift paths, a flop's output straight into the next one's scan input. An
-# LVT flop becomes RVT where its own setup paths keep a 5 ps margin at SS.
-proc slower_master {name} {
-    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+# Swap threshold flavours only
+# The three flavours of a cell share one layout, pins included, so a swap leaves every wire
+# and every spacing as the router left them. New or resized cells would need the detailed router
+# again, which on this block reroutes every net. Each swap is checked against the pin shapes of
+# both masters.
+set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+proc flavour {name order} {
+    foreach {from to} $order {
         if {[string match *$from $name]} {
             return [string range $name 0 end-[string length $from]]$to
         }
     }
     return ""
 }
-set hold_swaps 0
-for {set round 1} {$round <= 3} {incr round} {
-    set flops {}
-    foreach path [find_timing_paths -path_delay min -scenes ff -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-        set cell [get_cells -of_objects [get_property $path startpoint]]
-        if {[llength $cell] == 1 && [get_full_name $cell] ni $flops} {
-            lappend flops [get_full_name $cell]
+proc same_layout {master other} {
+    if {[$master getWidth] != [$other getWidth] || [$master getHeight] != [$other getHeight]} {
+        return 0
+    }
+    foreach mterm [$master getMTerms] {
+        set twin [$other findMTerm [$mterm getName]]
+        if {$twin eq "NULL"} {
+            return 0
+        }
+        set box [$mterm getBBox]
+        set twin_box [$twin getBBox]
+        foreach side {xMin yMin xMax yMax} {
+            if {[$box $side] != [$twin_box $side]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# Find the worst slack through a cell
+# Each search frees the paths of the one before, so each slack is read at once.
+proc worst_through {inst delay scene} {
+    set worst 1e9
+    foreach {option direction} {-through output -to input} {
+        set pins [get_pins -of_objects $inst -filter "direction == $direction"]
+        if {![llength $pins]} {
+            continue
+        }
+        foreach path [find_timing_paths -path_delay $delay -scenes $scene $option $pins -group_path_count 1] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+
+# Swap one cell, keeping it only if the other check keeps its margin
+set slvt_limit 0.28
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} {
+        incr cell_count
+        if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+            incr slvt_count
+        }
+    }
+}
+proc try_swap {cell order check_delay check_scene margin} {
+    global db slvt_count slvt_limit cell_count
+    set inst [sta::sta_to_db_inst $cell]
+    set old [[$inst getMaster] getName]
+    set new [flavour $old $order]
+    if {$new eq "" || [$db findMaster $new] eq "NULL" || ![same_layout [$inst getMaster] [$db findMaster $new]]} {
+        return 0
+    }
+    if {[string match *_SL $new] && $slvt_count + 1 > $slvt_limit * $cell_count} {
+        return 0
+    }
+    replace_cell $cell [lindex [get_lib_cells */$new] 0]
+    if {[worst_through $cell $check_delay $check_scene] < $margin} {
+        replace_cell $cell [lindex [get_lib_cells */$old] 0]
+        return 0
+    }
+    if {[string match *_SL $new]} {
+        incr slvt_count
+    } elseif {[string match *_SL $old]} {
+        incr slvt_count -1
+    }
+    return 1
+}
+
+# Cells of a path, slowest stage first
+proc path_cells {path} {
+    set stages {}
+    set previous_arrival ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[get_property $pin direction] eq "output" && $previous_arrival ne ""} {
+            lappend stages [list [get_cells -of_objects $pin] [expr {$arrival - $previous_arrival}]]
+        }
+        set previous_arrival $arrival
+    }
+    return [lmap stage [lsort -real -decreasing -index 1 $stages] {lindex $stage 0}]
+}
+
+# Repair setup at SS
+# Each failing path swaps its slowest cell that can go faster while every hold path through that
+# cell keeps its margin at FF, round by round.
+set setup_margin 2.0
+set hold_margin 1.0
+set setup_swaps 0
+for {set round 1} {$round <= 30} {incr round} {
+    set paths [find_timing_paths -path_delay max -scenes ss -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_margin]
+    if {![llength $paths]} {
+        break
+    }
+    # Read the paths before any swap, which invalidates them
+    set worst [get_property [lindex $paths 0] slack]
+    set failing {}
+    foreach path $paths {
+        if {[get_property $path slack] < $setup_margin} {
+            lappend failing [path_cells $path]
         }
     }
     set swapped 0
-    foreach name $flops {
-        set cell [get_cells $name]
-        set old [get_property $cell ref_name]
-        set new [slower_master $old]
-        if {$new eq "" || [llength [get_lib_cells */$new]] == 0} {
-            continue
+    set tried {}
+    foreach cells $failing {
+        foreach cell $cells {
+            if {[dict exists $tried [get_full_name $cell]]} {
+                continue
+            }
+            dict set tried [get_full_name $cell] 1
+            if {[try_swap $cell $faster min ff $hold_margin]} {
+                incr swapped
+                break
+            }
         }
-        replace_cell $cell [lindex [get_lib_cells */$new] 0]
-        set setup [find_timing_paths -path_delay max -scenes ss -from $cell -group_path_count 1]
-        if {[llength $setup] && [get_property [lindex $setup 0] slack] < 5.0} {
-            replace_cell $cell [lindex [get_lib_cells */$old] 0]
-            continue
-        }
-        incr swapped
     }
-    puts "Hold round $round: [llength $flops] launching flops, $swapped made slower"
-    incr hold_swaps $swapped
+    incr setup_swaps $swapped
+    puts [format "Setup round %d: %d paths under %.1f ps, %d cells made faster, worst %.2f ps" $round \
+        [llength $failing] $setup_margin $swapped $worst]
     if {!$swapped} {
         break
     }
 }
 
+# Repair hold at FF
+# Each hold miss swaps a cell of its path to a slower flavour while every setup path through that
+# cell keeps its margin at SS.
+set hold_swaps 0
+for {set round 1} {$round <= 10} {incr round} {
+    set paths [find_timing_paths -path_delay min -scenes ff -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_margin]
+    if {![llength $paths]} {
+        break
+    }
+    # Read the paths before any swap, which invalidates them
+    set worst [get_property [lindex $paths 0] slack]
+    set failing {}
+    foreach path $paths {
+        if {[get_property $path slack] < $hold_margin} {
+            lappend failing [path_cells $path]
+        }
+    }
+    set swapped 0
+    set tried {}
+    foreach cells $failing {
+        foreach cell $cells {
+            if {[dict exists $tried [get_full_name $cell]]} {
+                continue
+            }
+            dict set tried [get_full_name $cell] 1
+            if {[try_swap $cell $slower max ss $setup_margin]} {
+                incr swapped
+                break
+            }
+        }
+    }
+    incr hold_swaps $swapped
+    puts [format "Hold round %d: %d paths under %.1f ps, %d cells made slower, worst %.2f ps" $round \
+        [llength $failing] $hold_margin $swapped $worst]
+    if {!$swapped} {
+        break
+    }
+}
+
+# Check that the swaps left every wire
+set unrouted [unrouted_nets]
+if {[llength $unrouted]} {
+    error "ECO left [llength $unrouted] nets without wire: [lrange $unrouted 0 9]"
+}
+
 # Write the summary
 sta::redirect_file_begin $reports/eco_summary.rpt
 puts "ECO summary, written by flow/eco.tcl"
+puts "setup_swaps $setup_swaps"
 puts "hold_swaps $hold_swaps"
+puts "route_violations $violations"
+puts "unrouted_nets [llength $unrouted]"
+puts [format "slvt_share %.4f" [expr {double($slvt_count) / $cell_count}]]
 report_checks -path_delay max -scenes ss -format slack_only
 report_checks -path_delay min -scenes ff -format slack_only
+report_checks -path_delay min -scenes ss -format slack_only
 report_tns -max
 report_tns -min
 report_design_area
 sta::redirect_file_end
 puts [read [open $reports/eco_summary.rpt]]
-write_db $build_dir/7_eco.odb
+report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap input_pin fanout} -digits 1 > $reports/eco_setup_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap input_pin fanout} -digits 1 > $reports/eco_hold_paths.rpt
+
+write_db $build_dir/5_eco.odb

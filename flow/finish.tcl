@@ -2,10 +2,7 @@
 
 source [file dirname [info script]]/load.tcl
 set ::clock_tree_built 1
-# The stage finishes the routed database, or again the database of the timing ECO
-set input_stage [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "5_route"}]
-set output_stage [expr {[info exists ::env(FINISH_TARGET)] ? $::env(FINISH_TARGET) : "6_final"}]
-read_stage $build_dir/$input_stage.odb {SS FF}
+read_stage $build_dir/5_eco.odb {SS FF}
 read_constraints
 set_propagated_clock [all_clocks]
 
@@ -25,8 +22,8 @@ global_connect
 
 # Write the layout, netlist and constraints
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
-write_db $build_dir/$output_stage.odb
-write_def $build_dir/$output_stage.def
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
 set physical_only {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -34,8 +31,8 @@ foreach inst [$block getInsts] {
         lappend physical_only [$master getName]
     }
 }
-write_verilog -remove_cells [lsort -unique $physical_only] $build_dir/$output_stage.v
-write_sdc -no_timestamp $build_dir/$output_stage.sdc
+write_verilog -remove_cells [lsort -unique $physical_only] $build_dir/6_final.v
+write_sdc -no_timestamp $build_dir/6_final.sdc
 
 # Extract parasitics
 # The kit has one set of extraction rules, so both corners carry the same parasitics. Each
@@ -43,10 +40,10 @@ write_sdc -no_timestamp $build_dir/$output_stage.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner {ss ff} {
-    write_spef $build_dir/${output_stage}_$corner.spef
+    write_spef $build_dir/6_final_$corner.spef
 }
 foreach corner {ss ff} {
-    read_spef -corner $corner $build_dir/${output_stage}_$corner.spef
+    read_spef -corner $corner $build_dir/6_final_$corner.spef
 }
 
 # Report timing on the extracted layout

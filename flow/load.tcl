@@ -33,6 +33,11 @@ proc read_stage {odb {corners {SS}}} {
     }
     read_db $odb
     source $platform_dir/setRC.tcl
+
+    # Estimate signal wires as routed and extracted
+    # The platform's figure is the length-weighted layer value, but extracted nets carry more,
+    # from vias, pin access and coupling (run L1: 50.4 ohm/um and 0.186 fF/um over all signal nets).
+    set_wire_rc -signal -resistance 5.04e-2 -capacitance 1.856e-1
 }
 
 # Read the functional constraints and stop on any name that matches nothing

@@ -38,18 +38,25 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro grid
 # M5 straps over each SRAM reach its M4 supply pins.
+set macros {}
 set macro_masters {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
         lappend macro_masters [[$inst getMaster] getName]
     }
 }
 define_pdn_grid -macro -cells [lsort -unique $macro_masters] -name sram -voltage_domains CORE \
     -halo {1.0 0.54 1.0 0.54} -grid_over_boundary
-add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing [expr {1.0 - $m5_width}] -pitch 2.0 -offset 0.5
+# Banks 1 and 2 stand 0.68 um apart, so each one's halo reaches into the other, and pdngen drops a
+# strap that comes near the other grid. An offset of 0.7 keeps all eight straps of each macro clear.
+add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing [expr {1.0 - $m5_width}] -pitch 2.0 -offset 0.7
 add_pdn_connect -grid sram -layers {M4 M5}
 
-pdngen
+# Keep the straps whole
+# The trim step would cut each M8 strap back to its outermost M9 via, so that a macro strap beyond
+# it, over the bank at the east edge, gets no stack to M8.
+pdngen -skip_trim
 
 # Draw the M5 to M8 stacks
 # The kit's wide M6 and M7 vias would break the spacing to a reserved track, so each crossing
@@ -89,6 +96,7 @@ set piece_half_length 40
 set piece_half_width [expr {[$m6 getWidth] / 2}]
 set enclosure 32
 set stacks {}
+set macro_stacks {}
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set straps {}
@@ -126,10 +134,42 @@ foreach net_name {VDD VSS} {
                 [expr {$x + $piece_half_width}] [expr {$y + $piece_half_length}] STRIPE
             odb::dbSBox_create $swire $via78 $x $y STRIPE
             incr count
+            foreach inst $macros {
+                set box [$inst getBBox]
+                if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                    dict incr macro_stacks "[$inst getName] $net_name"
+                }
+            }
         }
     }
     dict set stacks $net_name $count
     puts "Stacks M5 to M8 on $net_name: $count"
+}
+
+# Check the stacks over each macro
+# Each net of a macro needs enough single-cut stacks (28.2 ohm each) to carry its current within
+# the drop limit: 14 for a bank at 4 mW and 6 for a table at 1.5 mW.
+set min_stacks [dict create fakeregfile_128x64 14 fakeram7_256x32 6]
+set short 0
+foreach inst $macros {
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $min_stacks $master_name]} {
+        error "pdn: no stack minimum for macro $master_name"
+    }
+    foreach net_name {VDD VSS} {
+        set count 0
+        if {[dict exists $macro_stacks "[$inst getName] $net_name"]} {
+            set count [dict get $macro_stacks "[$inst getName] $net_name"]
+        }
+        puts "Stacks over [$inst getName] on $net_name: $count"
+        if {$count < [dict get $min_stacks $master_name]} {
+            puts "Error: [$inst getName] has $count stacks on $net_name, fewer than [dict get $min_stacks $master_name]"
+            incr short
+        }
+    }
+}
+if {$short} {
+    error "pdn: $short macro supplies short of stacks to M8"
 }
 
 # Check every supply net

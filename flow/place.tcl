@@ -36,10 +36,16 @@ scan_stitch $build_dir/scan_chains.txt
 eliminate_dead_logic
 estimate_parasitics -placement
 
+# Buffer every port
+# Sign-off wants a buffer between each port and its logic, so every timing repair from here on
+# runs without buffer removal.
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+
 # Repair slew, capacitance, fanout and setup
 repair_design
 if {!$quick} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100
+    repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
 }
 
 # Place in detail

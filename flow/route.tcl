@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/trunk.tcl
-read_stage $build_dir/4_cts.odb
+read_stage $build_dir/5_1_grt.odb
 source [file dirname [info script]]/setup_rules.tcl
 source $build_dir/rules/yield_rules.tcl
 
@@ -37,7 +37,7 @@ puts "Clock trunk: [llength $trunk] nets, rule taken off $leaf_rules leaf nets"
 pin_access
 file delete -force $reports/route_congestion.rpt
 global_route -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose
-write_db $build_dir/5_1_grt.odb
+write_db $build_dir/5_2_grt.odb
 write_guides $build_dir/route.guide
 set overflow_marks 0
 if {[file exists $reports/route_congestion.rpt]} {

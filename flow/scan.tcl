@@ -78,34 +78,75 @@ proc clock_source {iterm} {
     return ""
 }
 
-# Find the flop that alone takes this flop's output, directly or through one inverter or buffer
-proc only_successor {inst scan_masters} {
+# Find the flop that alone takes this flop's output
+# The path may pass up to depth cells whose master matches cell_pattern, each the only load of the
+# net before it, and must end on the next flop's D.
+proc only_successor {inst scan_masters {cell_pattern {^(INV|BUF)}} {depth 1}} {
     set net [[$inst findITerm QN] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} {
-        return ""
+    for {set step 0} {$step <= $depth} {incr step} {
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            return ""
+        }
+        set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $sinks] != 1} {
+            return ""
+        }
+        set sink [lindex $sinks 0]
+        set next [$sink getInst]
+        set master [$next getMaster]
+        if {[$master getName] in $scan_masters} {
+            return [expr {[[$sink getMTerm] getName] eq "D" ? $next : ""}]
+        }
+        if {$step == $depth || [$master isSequential] || ![regexp $cell_pattern [$master getName]]} {
+            return ""
+        }
+        set outputs [lmap iterm [$next getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        if {[llength $outputs] != 1} {
+            return ""
+        }
+        set net [[lindex $outputs 0] getNet]
     }
-    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $sinks] != 1} {
-        return ""
+    return ""
+}
+
+# Find the stage pairs of every synchronizer
+# A pair is a flop of a gms_sync or gms_reset_sync instance and the flop of the same instance that
+# alone takes its output. Synthesis leaves the module's reset gate between the stages, so any
+# combinational cell may stand on the path. The scan swap moves the flops to the top module, so
+# they are found by their hierarchical name.
+proc synchronizer_pairs {scan_masters} {
+    set block [ord::get_db_block]
+    set flops_by_path {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $scan_masters} {
+            set name [$inst getName]
+            dict lappend flops_by_path [string range $name 0 [expr {[string last / $name] - 1}]] $inst
+        }
     }
-    set sink [lindex $sinks 0]
-    set next [$sink getInst]
-    if {[[$next getMaster] getName] in $scan_masters} {
-        return [expr {[[$sink getMTerm] getName] eq "D" ? $next : ""}]
+    set pairs {}
+    foreach mod_inst [$block getModInsts] {
+        if {![regexp {^(\$paramod\\+)?gms_(reset_)?sync(\\|_|$)} [[$mod_inst getMaster] getName]]} {
+            continue
+        }
+        set path [$mod_inst getHierarchicalName]
+        if {![dict exists $flops_by_path $path]} {
+            continue
+        }
+        set members [dict get $flops_by_path $path]
+        set found 0
+        foreach inst $members {
+            set next [only_successor $inst $scan_masters . 3]
+            if {$next ne "" && $next ne $inst && $next in $members} {
+                lappend pairs $inst $next
+                incr found
+            }
+        }
+        if {!$found} {
+            error "synchronizer $path has [llength $members] flops but no stage pair"
+        }
+        puts "Scan synchronizer $path: $found stage pairs kept together"
     }
-    if {![regexp {^(INV|BUF)} [[$next getMaster] getName]]} {
-        return ""
-    }
-    set net [[$next findITerm Y] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} {
-        return ""
-    }
-    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $sinks] != 1 || [[[lindex $sinks 0] getMTerm] getName] ne "D"} {
-        return ""
-    }
-    set next [[lindex $sinks 0] getInst]
-    return [expr {[[$next getMaster] getName] in $scan_masters ? $next : ""}]
+    return $pairs
 }
 
 # Order one chain's units by location
@@ -149,9 +190,10 @@ proc net_of_output {inst pin} {
 # Stitch the chains
 # Sixteen chains of near-equal length. Chains 0 to 14 hold core flops only. Chain 15 starts with
 # the fabric flops and goes on through a lockup latch into the core flops, because the fabric
-# domain alone would make a chain a quarter as long as the others. A flop whose output only feeds
-# the next flop (the first stage of a synchronizer) is always followed by that flop, so no chain
-# ends on it. SDFH has only QN, so every flop inverts the shifted data.
+# domain alone would make a chain a quarter as long as the others. Each synchronizer stage, and each
+# flop whose output only feeds the next flop, is always followed by that flop, so no chain ends on
+# a synchronizer's first stage or enters between its stages. SDFH has only QN, so every flop
+# inverts the shifted data.
 proc scan_stitch {chains_file {chain_count 16}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -179,12 +221,30 @@ proc scan_stitch {chains_file {chain_count 16}} {
         }
     }
 
-    # Keep each flop whose output only feeds another flop right before that flop
+    # Keep each synchronizer stage right before the next one
     set successor {}
     set has_predecessor {}
+    foreach {inst next} [synchronizer_pairs $scan_masters] {
+        if {[clock_source [$inst findITerm CLK]] ne [clock_source [$next findITerm CLK]]} {
+            error "synchronizer stages [$inst getName] and [$next getName] are on different clocks"
+        }
+        if {[dict exists $has_predecessor $next]} {
+            error "synchronizer stage [$next getName] follows two flops"
+        }
+        dict set successor $inst $next
+        dict set has_predecessor $next 1
+    }
+
+    # Keep each other flop whose output only feeds another flop right before that flop
+    # Only within one clock: a pair across the clocks would put a core flop into the fabric part
+    # of chain 15, ahead of the lockup latch, where shift misses hold.
     dict for {inst location} $locations {
+        if {[dict exists $successor $inst]} {
+            continue
+        }
         set next [only_successor $inst $scan_masters]
-        if {$next ne "" && $next ne $inst && ![dict exists $has_predecessor $next]} {
+        if {$next ne "" && $next ne $inst && ![dict exists $has_predecessor $next] &&
+            [clock_source [$inst findITerm CLK]] eq [clock_source [$next findITerm CLK]]} {
             dict set successor $inst $next
             dict set has_predecessor $next 1
         }

@@ -1,0 +1,80 @@
+# Global route and repair
+
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/trunk.tcl
+read_stage $build_dir/4_cts.odb {SS FF}
+source [file dirname [info script]]/setup_rules.tcl
+source $build_dir/rules/yield_rules.tcl
+
+set block [ord::get_db_block]
+set reports $build_dir/reports
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+
+# Route globally with the trunk as the only clock nets
+# The settings are those of the routing stage, so that the repair sees the wires that the
+# detailed router will follow.
+create_clock -name trunk_route -period 1000 [get_ports clk]
+set_disable_timing [get_cells clk_htree_4_*]
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.10
+pin_access
+global_route -allow_congestion -congestion_report_file $reports/grt_repair_congestion.rpt
+delete_clock [get_clocks trunk_route]
+unset_disable_timing [get_cells clk_htree_4_*]
+
+# Time the block on global-route parasitics
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+sta::redirect_file_begin $reports/grt_before_repair.rpt
+puts "Timing on global-route parasitics before repair, written by flow/grt.tcl"
+report_checks -path_delay max -scenes ss -format slack_only
+report_checks -path_delay min -scenes ff -format slack_only
+report_tns -max
+report_tns -min
+report_check_types -max_slew -max_capacitance -violators
+sta::redirect_file_end
+
+# Repair on global-route parasitics
+# The margins cover what the detailed router adds to the global routes (run L1): setup at SS
+# by the measured loss, slew by a fifth, hold at FF by a few picoseconds.
+set grt_setup_margin [expr {[info exists ::env(GRT_SETUP_MARGIN)] ? $::env(GRT_SETUP_MARGIN) : 40}]
+set grt_hold_margin 3
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin $grt_hold_margin
+
+# Legalize the repaired cells and route their nets again
+if {[catch {detailed_placement -max_displacement {40 20}} message]} {
+    write_db $build_dir/5_1_grt_failed.odb
+    error "global route repair: $message"
+}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/grt_repair_congestion_after.rpt
+estimate_parasitics -global_routing
+
+# Write the summary
+sta::redirect_file_begin $reports/grt_summary.rpt
+puts "Global route repair summary, written by flow/grt.tcl"
+puts "setup_margin_ps $grt_setup_margin"
+puts "hold_margin_ps $grt_hold_margin"
+report_checks -path_delay max -scenes ss -format slack_only
+report_checks -path_delay min -scenes ff -format slack_only
+report_checks -path_delay min -scenes ss -format slack_only
+report_tns -max
+report_tns -min
+report_check_types -max_slew -max_capacitance -violators
+report_design_area
+sta::redirect_file_end
+puts [read [open $reports/grt_summary.rpt]]
+report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap input_pin fanout} -digits 1 > $reports/grt_setup_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap input_pin fanout} -digits 1 > $reports/grt_hold_paths.rpt
+
+write_db $build_dir/5_1_grt.odb
