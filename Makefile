@@ -39,7 +39,7 @@ define stage
 		$(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(BUILD)/scripts/$(2)/$(1).tcl 2>&1 | tee $$log
 endef
 
-.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-bad check-constraints-bad early ci signoff clean
+.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-bad check-scan-sync-bad check-port-buffers-bad check-constraints-bad early ci signoff clean
 
 # Synthesis
 synth: $(BUILD)/1_synth.odb
@@ -89,6 +89,27 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 	grep -q "^FAIL pins_scan" $(LOGS)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the check failed on the bad floorplan, as it must"
 
+# The check must fail on a chain that ends on a synchronizer's first stage
+check-scan-sync-bad: $(BUILD)/3_place.odb
+	mkdir -p $(LOGS) $(BUILD)/check_scan_sync_bad
+	set -o pipefail; CHECK_SOURCE=$(CURDIR)/$(BUILD) CHECK_DIR=$(CURDIR)/$(BUILD)/check_scan_sync_bad \
+		$(OPENROAD) -exit -no_init tests/cases/scan_sync_bad.tcl 2>&1 | tee $(LOGS)/check_scan_sync_bad.log
+	CHECK_DIR=$(CURDIR)/$(BUILD)/check_scan_sync_bad $(CHECK) 2>&1 | tee -a $(LOGS)/check_scan_sync_bad.log; \
+		test $${PIPESTATUS[0]} -ne 0
+	grep -q "^FAIL scan_synchronizers" $(LOGS)/check_scan_sync_bad.log
+	grep -q "^PASS scan_chains" $(LOGS)/check_scan_sync_bad.log
+	@echo "check-scan-sync-bad: the check failed on the restitched chain, as it must"
+
+# The check must fail on an input port whose buffer was removed
+check-port-buffers-bad: $(BUILD)/3_place.odb
+	mkdir -p $(LOGS) $(BUILD)/check_port_buffers_bad
+	set -o pipefail; CHECK_SOURCE=$(CURDIR)/$(BUILD) CHECK_DIR=$(CURDIR)/$(BUILD)/check_port_buffers_bad \
+		$(OPENROAD) -exit -no_init tests/cases/port_buffer_bad.tcl 2>&1 | tee $(LOGS)/check_port_buffers_bad.log
+	CHECK_DIR=$(CURDIR)/$(BUILD)/check_port_buffers_bad $(CHECK) 2>&1 | tee -a $(LOGS)/check_port_buffers_bad.log; \
+		test $${PIPESTATUS[0]} -ne 0
+	grep -q "^FAIL port_buffers: .*hwrite" $(LOGS)/check_port_buffers_bad.log
+	@echo "check-port-buffers-bad: the check failed on the unbuffered port, as it must"
+
 # The constraint checks must refuse an unconstrained input and a misspelled port
 check-constraints-bad: $(BUILD)/1_synth.odb
 	set -o pipefail; BUILD_DIR=$(CURDIR)/$(BUILD) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
@@ -99,7 +120,8 @@ early: $(BUILD)/3_place.odb
 	signoff run signoff/gms.toml --early $(BUILD)/3_place.odb
 
 # Synthesis through placement, with the floorplan check and its bad input
-flow-ci: synth check-constraints-bad floorplan place check-floorplan check-floorplan-bad utilization utilization-bad early
+flow-ci: synth check-constraints-bad floorplan place check-floorplan check-floorplan-bad \
+	check-scan-sync-bad check-port-buffers-bad utilization utilization-bad early
 
 # Continuous integration
 # Its own build folder, and placement without the timing-driven passes and setup repair

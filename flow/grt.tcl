@@ -17,6 +17,18 @@ create_clock -name trunk_route -period 1000 [get_ports clk]
 set_disable_timing [get_cells clk_htree_4_*]
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.10
+
+# Keep the double-spacing rule on the H-tree only
+set htree {}
+foreach net [htree_nets] {
+    dict set htree $net 1
+}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $htree $net]} {
+        $net setNonDefaultRule NULL
+    }
+}
+puts "Double-spacing rule on [dict size $htree] H-tree nets"
 pin_access
 global_route -allow_congestion -congestion_report_file $reports/grt_repair_congestion.rpt
 delete_clock [get_clocks trunk_route]

@@ -20,8 +20,8 @@ set_disable_timing [get_cells clk_htree_4_*]
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.10
 
-# Keep the double-spacing rule on the trunk only
-set trunk [trunk_nets]
+# Keep the double-spacing rule on the H-tree only
+set trunk [htree_nets]
 set leaf_rules 0
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL" && $net ni $trunk} {

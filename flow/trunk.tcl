@@ -1,10 +1,94 @@
 # Clock trunk
 
 # Find the trunk nets
-# The trunk is the H-tree of the core clock: the nets from the clock port through the feed and
-# H-tree buffers down to the inputs of the sixteen taps. The taps' own nets and everything below
-# them, the balance chains and the clock gates' trees, are leaf nets on the signal layers.
+# The trunk of a clock runs from its port down to the input of the last buffer above each leaf
+# cluster, a buffer or clock gate that drives register, latch or SRAM clock pins. That takes in
+# the H-tree, the tree builder's levels below the taps and the balance chains, and stops one
+# buffer above the registers. The tree is traced through buffers, inverters and the clock
+# inputs of the gates, from every input port that reaches a clock pin.
 proc trunk_nets {} {
+    set block [ord::get_db_block]
+    set kinds {}
+    set parents {}
+    set cluster_nets {}
+    foreach bterm [$block getBTerms] {
+        set root [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $root eq "NULL"} {
+            continue
+        }
+        set tree [dict create $root ""]
+        set clusters {}
+        set queue [list $root]
+        for {set position 0} {$position < [llength $queue]} {incr position} {
+            set net [lindex $queue $position]
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {![dict exists $kinds [$master getName]]} {
+                    set pins [lmap mterm [$master getMTerms] {
+                        expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : [$mterm getIoType]}
+                    }]
+                    if {[string match ICG* [$master getName]]} {
+                        dict set kinds [$master getName] gate
+                    } elseif {![$master isBlock] && [lsort $pins] eq {INPUT OUTPUT}} {
+                        dict set kinds [$master getName] buffer
+                    } else {
+                        dict set kinds [$master getName] other
+                    }
+                }
+                set kind [dict get $kinds [$master getName]]
+                set clock_pin [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}]
+                if {$kind eq "buffer" || ($kind eq "gate" && $clock_pin)} {
+                    # An inverter without an output is a dummy load of the tree builder
+                    set output NULL
+                    foreach pin [$inst getITerms] {
+                        if {[$pin getIoType] eq "OUTPUT"} {
+                            set output [$pin getNet]
+                        }
+                    }
+                    if {$output ne "NULL" && ![dict exists $tree $output]} {
+                        dict set tree $output $net
+                        lappend queue $output
+                    }
+                } elseif {$clock_pin} {
+                    dict set clusters $net 1
+                }
+            }
+        }
+        if {[dict size $clusters]} {
+            set parents [dict merge $parents $tree]
+            set cluster_nets [dict merge $cluster_nets $clusters]
+        }
+    }
+
+    # Walk up from the input of each cluster's last buffer
+    set found {}
+    dict for {net unused} $cluster_nets {
+        set cluster_input [dict get $parents $net]
+        if {$cluster_input eq ""} {
+            continue
+        }
+        set net [dict get $parents $cluster_input]
+        while {$net ne "" && ![dict exists $found $net]} {
+            dict set found $net 1
+            set net [dict get $parents $net]
+        }
+    }
+    if {![dict size $found]} {
+        error "trunk: no clock net found above a leaf cluster"
+    }
+    return [dict keys $found]
+}
+
+# Find the H-tree nets
+# The nets from the clock port through the feed and H-tree buffers down to the inputs of the
+# sixteen taps. Only these are routed as clock nets on M6 and M7 with double spacing: with the
+# whole trunk below the taps as clock nets, the global router ran for 39 minutes and dropped the
+# rule on 123 nets (run T2).
+proc htree_nets {} {
     set block [ord::get_db_block]
     set queue [list [[$block findBTerm clk] getNet]]
     set found {}
@@ -30,6 +114,34 @@ proc trunk_nets {} {
         }
     }
     return $found
+}
+
+# Check the trunk wires
+
+# Find the cells below the trunk
+# These are the cells that the trunk nets drive whose outputs are not trunk nets: the last
+# buffer above each cluster, and any gate or buffer that hangs directly on the trunk. A clock
+# whose arcs stop there gives the global router the trunk as its only clock nets.
+proc trunk_ends {trunk} {
+    set members {}
+    foreach net $trunk {
+        dict set members $net 1
+    }
+    set ends {}
+    foreach net $trunk {
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            foreach pin [$inst getITerms] {
+                if {[$pin getIoType] eq "OUTPUT" && [$pin getNet] ne "NULL" && ![dict exists $members [$pin getNet]]} {
+                    dict set ends $inst 1
+                }
+            }
+        }
+    }
+    return [dict keys $ends]
 }
 
 # Check the trunk wires

@@ -115,6 +115,70 @@ foreach name [bus_names {ro_in\[*\]}] {
 }
 result pins_readout_aligned [expr {!$misaligned}] "$misaligned ro_in bits lack an ro_out bit at the same x"
 
+# Port buffers
+# Every port but the clocks meets buffers only, each tied to both supplies. An input may drive
+# several, where repair split its load, and one that drives nothing needs none.
+set checked 0
+set unloaded 0
+set problems {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || $name in {clk hclk}} {
+        continue
+    }
+    incr checked
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        lappend problems "$name has no net"
+        continue
+    }
+    if {[llength [$net getBTerms]] != 1} {
+        lappend problems "$name shares its net with another port"
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    switch [$bterm getIoType] {
+        INPUT {
+            if {![llength [$net getITerms]]} {
+                incr unloaded
+                continue
+            }
+            set buffers $loads
+        }
+        OUTPUT {
+            if {[llength $loads]} {
+                lappend problems "$name also drives [llength $loads] cells"
+                continue
+            }
+            set buffers $drivers
+        }
+        default {
+            lappend problems "$name is an [string tolower [$bterm getIoType]] port"
+            continue
+        }
+    }
+    set masters [lmap iterm $buffers {[[$iterm getInst] getMaster] getName}]
+    set others [lsearch -all -inline -not -regexp $masters {^BUF}]
+    if {![llength $buffers] || [llength $others] || ([$bterm getIoType] eq "OUTPUT" && [llength $buffers] != 1)} {
+        lappend problems "$name meets [llength $buffers] cells ([join [lsort -unique $masters] {, }]), not buffers only"
+        continue
+    }
+
+    # Catch a buffer left without supply
+    foreach buffer_pin $buffers {
+        set buffer [$buffer_pin getInst]
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend problems "buffer [$buffer getName] of $name has no [[$iterm getMTerm] getName] connection"
+                break
+            }
+        }
+    }
+}
+result port_buffers [expr {$checked && ![llength $problems]}] \
+    "$checked ports besides clk and hclk, $unloaded unused inputs, [llength $problems] without powered buffers only[expr {[llength $problems] ? ": [join [lrange $problems 0 7] {; }][expr {[llength $problems] > 8 ? "; ..." : ""}]" : ""}]"
+
 # Macro places and orientations
 proc macros_of {master_name} {
     set found {}
@@ -170,6 +234,36 @@ foreach inst [$block getInsts] {
 }
 result keepouts [expr {!$intruders}] "$intruders cells inside the keep-out of 1.0 um beside and 0.54 um above and below each macro"
 
+# Find the loads of a net that lie off the scan path
+# Scan inputs, lockup latches and the buffers that lead only to a scan_out port do not count.
+proc functional_loads {net} {
+    set loads {}
+    if {$net eq "NULL"} {
+        return $loads
+    }
+    foreach bterm [$net getBTerms] {
+        if {![string match {scan_out*} [$bterm getName]]} {
+            lappend loads port
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {([string match {SDF*} $master_name] && $pin eq "SI") || ([string match {DLL*} $master_name] && $pin eq "D")} {
+            continue
+        }
+        if {[regexp {^BUF} $master_name] && ![llength [functional_loads [[$inst findITerm Y] getNet]]]} {
+            continue
+        }
+        lappend loads $iterm
+    }
+    return $loads
+}
+
 # Scan chains
 set chains_file $check_dir/scan_chains.txt
 set leftover 0
@@ -201,6 +295,15 @@ if {[file exists $chains_file]} {
     set covered 0
     dict for {index chain} $chains {
         set net [[$block findBTerm [dict get $chain scan_in]] getNet]
+
+        # Pass the port buffer and any repair buffers after scan_in
+        for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {[llength $loads] != 1 || ![regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                break
+            }
+            set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+        }
         set clocks {}
         set flop_count 0
         foreach name [dict get $chain flops] {
@@ -265,6 +368,93 @@ if {[file exists $chains_file]} {
         lappend spread_text "$clock [llength $values] chains of $least to $most"
     }
     result scan_balance $spread_ok [join $spread_text ", "]
+
+    # Synchronizer stages in the chains
+    # A stage pair is a flop of a gms_sync or gms_reset_sync instance and the flop of the same
+    # instance that alone takes its output, through combinational cells that each have no other
+    # load. The chain must go from the first flop straight to the second, and must not end on the
+    # first. The scan flops sit in the top module after the swap, so they are found by name.
+    set places {}
+    dict for {index chain} $chains {
+        set flops [lmap name [dict get $chain flops] {expr {[string match {scan_lockup*} $name] ? [continue] : $name}}]
+        for {set position 0} {$position < [llength $flops]} {incr position} {
+            dict set places [lindex $flops $position] [list $index [lindex $flops [expr {$position + 1}]]]
+        }
+    }
+    set flops_by_path {}
+    foreach inst [$block getInsts] {
+        if {[string match {SDF*} [[$inst getMaster] getName]]} {
+            set name [$inst getName]
+            dict lappend flops_by_path [string range $name 0 [expr {[string last / $name] - 1}]] $inst
+        }
+    }
+    set synchronizers 0
+    set pairs 0
+    set problems {}
+    foreach mod_inst [$block getModInsts] {
+        if {![regexp {^(\$paramod\\+)?gms_(reset_)?sync(\\|_|$)} [[$mod_inst getMaster] getName]]} {
+            continue
+        }
+        set path [$mod_inst getHierarchicalName]
+        incr synchronizers
+        if {![dict exists $flops_by_path $path]} {
+            lappend problems "$path has no scan flop"
+            continue
+        }
+        set members [dict get $flops_by_path $path]
+        set found 0
+        foreach first $members {
+            set second ""
+            set net [[$first findITerm QN] getNet]
+            for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+                set loads [functional_loads $net]
+                if {[llength $loads] != 1 || [lindex $loads 0] eq "port"} {
+                    break
+                }
+                set load [lindex $loads 0]
+                set master [[$load getInst] getMaster]
+                if {[string match {SDF*} [$master getName]]} {
+                    if {[[$load getMTerm] getName] eq "D" && [$load getInst] in $members} {
+                        set second [$load getInst]
+                    }
+                    break
+                }
+                set outputs [lmap iterm [[$load getInst] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+                if {[$master isSequential] || [llength $outputs] != 1} {
+                    break
+                }
+                set net [[lindex $outputs 0] getNet]
+            }
+            if {$second eq "" || $second eq $first} {
+                continue
+            }
+            incr found
+            set first_name [$first getName]
+            set second_name [$second getName]
+            if {![dict exists $places $first_name]} {
+                lappend problems "$first_name is in no chain"
+                continue
+            }
+            lassign [dict get $places $first_name] index next
+            if {$next eq ""} {
+                lappend problems "chain $index ends on $first_name"
+            } elseif {$next ne $second_name} {
+                lappend problems "chain $index goes from $first_name to $next, not to $second_name"
+            }
+            if {[[$second findITerm SI] getNet] ne [[$first findITerm QN] getNet]} {
+                lappend problems "scan input of $second_name does not come from $first_name"
+            }
+        }
+        if {!$found} {
+            lappend problems "$path has [llength $members] flops but no stage pair"
+        }
+        incr pairs $found
+    }
+    if {!$synchronizers} {
+        lappend problems "no gms_sync or gms_reset_sync instance in the database"
+    }
+    result scan_synchronizers [expr {$pairs && ![llength $problems]}] \
+        "$pairs stage pairs in $synchronizers synchronizers, each kept in order and none at a chain's end[expr {[llength $problems] ? ", wrong: [join $problems {; }]" : ""}]"
 } else {
     result scan_chains 0 "no chain list at $chains_file"
 }

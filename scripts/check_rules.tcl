@@ -3,7 +3,6 @@
 set database $::env(CHECK_DB)
 set rules_file $::env(CHECK_RULES)
 set report_file $::env(CHECK_REPORT)
-set clock_ports [expr {[info exists ::env(CHECK_CLOCKS)] ? $::env(CHECK_CLOCKS) : {clk}}]
 # A trunk net may leave M6 and M7, or its own track, only within this reach of one of its
 # pins: one reservation period, so that a via stack can reach the nearest trunk track.
 set pin_reach 256
@@ -78,52 +77,103 @@ proc tracks_between {data low high} {
 }
 
 # Find the clock trunk
-# The trunk is the H-tree: the nets from the clock port through the feed buffer and the H-tree
-# buffers (clk_feed, clk_htree_LEVEL_INDEX) down to the inputs of the taps. A net that drives
-# anything else is a leaf net, routed below M6 like a signal.
-set queue {}
-foreach port $clock_ports {
-    set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        error "check_rules: no clock port $port"
+# The trunk of a clock runs from its port down to the input of the last buffer above each leaf
+# cluster, a buffer or clock gate that drives register, latch or SRAM clock pins. The tree is
+# traced in the netlist through buffers, inverters and the clock inputs of the gates, from
+# every input port that reaches a clock pin. An inverter without an output is a dummy load.
+set cell_kinds {}
+proc cell_kind {master} {
+    global cell_kinds
+    set name [$master getName]
+    if {![dict exists $cell_kinds $name]} {
+        set inputs 0
+        set outputs 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            switch [$mterm getIoType] {
+                INPUT {incr inputs}
+                OUTPUT {incr outputs}
+            }
+        }
+        if {[string match ICG* $name]} {
+            dict set cell_kinds $name gate
+        } elseif {![$master isBlock] && $inputs == 1 && $outputs == 1} {
+            dict set cell_kinds $name buffer
+        } else {
+            dict set cell_kinds $name other
+        }
     }
-    lappend queue [$bterm getNet]
+    return [dict get $cell_kinds $name]
 }
-set trunk {}
-set seen {}
-while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+
+# Trace the tree below each input port
+# Each traced net keeps the input net of the tree cell that drives it.
+set roots {}
+set parents {}
+set cluster_nets {}
+foreach bterm [$block getBTerms] {
+    set root [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $root eq "NULL"} {
         continue
     }
-    dict set seen [$net getName] 1
-    set loads 0
-    set tree_only 1
-    set next {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} {
-            continue
-        }
-        incr loads
-        if {[regexp {^clk_(feed|htree_\d+_\d+)$} [[$iterm getInst] getName]]} {
-            foreach output [[$iterm getInst] getITerms] {
-                if {[$output getIoType] eq "OUTPUT"} {
-                    lappend next [$output getNet]
-                }
+    set tree [dict create $root ""]
+    set clusters {}
+    set queue [list $root]
+    for {set position 0} {$position < [llength $queue]} {incr position} {
+        set net [lindex $queue $position]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
             }
-        } else {
-            set tree_only 0
+            set inst [$iterm getInst]
+            set kind [cell_kind [$inst getMaster]]
+            set clock_pin [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}]
+            if {$kind eq "buffer" || ($kind eq "gate" && $clock_pin)} {
+                set output NULL
+                foreach pin [$inst getITerms] {
+                    if {[$pin getIoType] eq "OUTPUT"} {
+                        set output [$pin getNet]
+                    }
+                }
+                if {$output ne "NULL" && ![dict exists $tree $output]} {
+                    dict set tree $output $net
+                    lappend queue $output
+                }
+            } elseif {$clock_pin} {
+                dict set clusters $net 1
+            }
         }
     }
-    if {$loads && $tree_only} {
-        lappend trunk $net
-        lappend queue {*}$next
+    if {[dict size $clusters]} {
+        lappend roots [$bterm getName]
+        set parents [dict merge $parents $tree]
+        set cluster_nets [dict merge $cluster_nets $clusters]
     }
 }
-if {![llength $trunk]} {
-    error "check_rules: no trunk net found below $clock_ports"
+if {![llength $roots]} {
+    error "check_rules: no input port reaches a register, latch or SRAM clock pin"
 }
+
+# Collect every net above the input of each cluster's last buffer
+set trunk_set {}
+dict for {net unused} $cluster_nets {
+    set cluster_input [dict get $parents $net]
+    if {$cluster_input eq ""} {
+        continue
+    }
+    set net [dict get $parents $cluster_input]
+    while {$net ne "" && ![dict exists $trunk_set $net]} {
+        dict set trunk_set $net 1
+        set net [dict get $parents $net]
+    }
+}
+set trunk [dict keys $trunk_set]
+if {![llength $trunk]} {
+    error "check_rules: no trunk net found below [join $roots {, }]"
+}
+puts "check_rules: clock roots [join $roots {, }], [dict size $cluster_nets] leaf clusters, [llength $trunk] trunk nets"
 set trunk_names {}
 foreach net $trunk {
     dict set trunk_names [$net getName] 1
@@ -340,8 +390,7 @@ puts $report ""
 # Rule b: clock trunk
 puts $report "Rule b: clock trunk on M6 and M7, on the middle free track, both side tracks empty"
 puts $report "Pieces below M6 and off the trunk tracks are allowed within $pin_reach nm of one of the net's own pins."
-puts $report "Trunk nets: [llength $trunk]"
-puts "check_rules: [llength $trunk] trunk nets"
+puts $report "Trunk nets: [llength $trunk], from [join $roots {, }] down to [dict size $cluster_nets] leaf clusters"
 
 # Windows around each pin of a net
 proc pin_windows {net} {

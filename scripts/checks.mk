@@ -18,11 +18,13 @@ CHECK_OPENROAD = PROJECT_DIR=$(CURDIR) BUILD_DIR=$(CURDIR)/$(CHECKS) FLOW_HOME=$
 	$(OPENROAD) -exit -no_init -threads $(CHECK_THREADS)
 
 .PHONY: checks checks-bad scan-shift scan-shift-bad clock-skew clock-skew-bad slvt-share slvt-share-bad \
-	utilization utilization-bad rule-report rule-report-bad reset-xcheck reset-xcheck-bad
+	utilization utilization-bad rule-report rule-report-bad reset-xcheck reset-xcheck-bad \
+	shift-crossing shift-crossing-bad
 
-checks: scan-shift clock-skew slvt-share utilization rule-report reset-xcheck
+checks: scan-shift clock-skew slvt-share utilization rule-report reset-xcheck shift-crossing
 
-checks-bad: scan-shift-bad clock-skew-bad slvt-share-bad utilization-bad rule-report-bad reset-xcheck-bad
+checks-bad: scan-shift-bad clock-skew-bad slvt-share-bad utilization-bad rule-report-bad reset-xcheck-bad \
+	shift-crossing-bad
 
 # Scan shift through every chain of the netlist
 scan-shift: $(CHECK_DB) $(SCAN_CHAINS)
@@ -99,7 +101,8 @@ rule-report: $(CHECK_DB) $(RULES_DATA)
 	set -o pipefail; CHECK_DB=$(CHECK_DB) CHECK_RULES=$(RULES_DATA) CHECK_REPORT=$(RULE_REPORT) \
 		$(CHECK_OPENROAD) scripts/check_rules.tcl 2>&1 | tee $(CHECK_LOGS)/rule_report.log
 
-# The rule check must fail on a wire drawn on a reserved track and on two padded cells abutted
+# The rule check must fail on a wire drawn on a reserved track, on two padded cells abutted and
+# on a trunk piece moved down to M5
 rule-report-bad: $(CHECK_DB) $(RULES_DATA)
 	mkdir -p $(CHECK_LOGS) $(CHECK_BAD)
 	for mode in track padding; do \
@@ -109,9 +112,15 @@ rule-report-bad: $(CHECK_DB) $(RULES_DATA)
 			CHECK_REPORT=$(CHECK_BAD)/rule_report_$$mode.txt $(CHECK_OPENROAD) scripts/check_rules.tcl 2>&1 \
 			| tee $(CHECK_LOGS)/rule_report_bad_$$mode.log || exit 1; \
 	done
+	CHECK_SOURCE_DB=$(CHECK_DB) CHECK_BAD_DB=$(CHECK_BAD)/rules_trunk.odb \
+		$(CHECK_OPENROAD) tests/cases/rule_report_trunk_bad.tcl
+	set -o pipefail; ! CHECK_DB=$(CHECK_BAD)/rules_trunk.odb CHECK_RULES=$(RULES_DATA) \
+		CHECK_REPORT=$(CHECK_BAD)/rule_report_trunk.txt $(CHECK_OPENROAD) scripts/check_rules.tcl 2>&1 \
+		| tee $(CHECK_LOGS)/rule_report_bad_trunk.log
 	grep -q "wire reserved_track_probe .* from reserved track" $(CHECK_BAD)/rule_report_track.txt
 	grep -q "padding_probe (.*) .* of it" $(CHECK_BAD)/rule_report_padding.txt
-	@echo "rule-report-bad: the check failed on both bad databases, as it must"
+	grep -qF -f $(CHECK_BAD)/rules_trunk.expected $(CHECK_BAD)/rule_report_trunk.txt
+	@echo "rule-report-bad: the check failed on all three bad databases, as it must"
 
 # Four-state reset simulation of the RTL
 reset-xcheck:
@@ -122,3 +131,39 @@ reset-xcheck-bad:
 	mkdir -p $(CHECK_LOGS)
 	set -o pipefail; RESET_XCHECK_WORK=$(CHECKS)/reset_xcheck scripts/reset_xcheck --self-test 2>&1 \
 		| tee $(CHECK_LOGS)/reset_xcheck_bad.log
+
+# Shift crossing of chain 15 through its lockup latch
+SHIFT_SDC ?= constraints/gms_shift.sdc
+SHIFT_SPEF_STEM ?= $(basename $(CHECK_DB))
+
+# Setup and hold from the fabric flop through scan_lockup_15 to the first core flop, at SS and FF
+shift-crossing: $(CHECK_DB) $(SCAN_CHAINS) $(SHIFT_SDC)
+	mkdir -p $(CHECK_LOGS)
+	status=0; for corner in SS FF; do \
+		spef=$(SHIFT_SPEF_STEM)_$$(echo $$corner | tr A-Z a-z).spef; \
+		CHECK_DB=$(CHECK_DB) CHECK_CORNER=$$corner CHECK_SPEF=$$spef CHECK_SDC=$(SHIFT_SDC) \
+			CHECK_CHAINS=$(SCAN_CHAINS) CHECK_REPORT=$(CHECKS)/shift_crossing_$$corner.rpt \
+			$(CHECK_OPENROAD) scripts/shift_crossing.tcl 2>&1 | tee $(CHECK_LOGS)/shift_crossing_$$corner.log; \
+		test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; exit $$status
+
+# The check must fail with the latch bypassed in a copy of the database, and with the functional
+# mode's asynchronous bounds put back into the shift constraints
+shift-crossing-bad: $(CHECK_DB) $(SCAN_CHAINS) $(SHIFT_SDC)
+	mkdir -p $(CHECK_LOGS) $(CHECK_BAD)
+	CHECK_BAD_MODE=bypass CHECK_SOURCE_DB=$(CHECK_DB) CHECK_BAD_DB=$(CHECK_BAD)/shift_crossing.odb \
+		$(CHECK_OPENROAD) tests/cases/shift_crossing_bad.tcl
+	CHECK_BAD_MODE=asynchronous CHECK_FUNC_SDC=constraints/gms_func.sdc CHECK_SDC=$(SHIFT_SDC) \
+		CHECK_BAD_SDC=$(CHECK_BAD)/shift_crossing.sdc $(CHECK_OPENROAD) tests/cases/shift_crossing_bad.tcl
+	set -o pipefail; ! CHECK_DB=$(CHECK_BAD)/shift_crossing.odb CHECK_CORNER=SS CHECK_SPEF=$(SHIFT_SPEF_STEM)_ss.spef \
+		CHECK_SDC=$(SHIFT_SDC) CHECK_CHAINS=$(SCAN_CHAINS) CHECK_REPORT=$(CHECK_BAD)/shift_crossing_bypass_SS.rpt \
+		$(CHECK_OPENROAD) scripts/shift_crossing.tcl 2>&1 | tee $(CHECK_LOGS)/shift_crossing_bad_bypass.log
+	set -o pipefail; ! CHECK_DB=$(CHECK_DB) CHECK_CORNER=SS CHECK_SPEF=$(SHIFT_SPEF_STEM)_ss.spef \
+		CHECK_SDC=$(CHECK_BAD)/shift_crossing.sdc CHECK_CHAINS=$(SCAN_CHAINS) \
+		CHECK_REPORT=$(CHECK_BAD)/shift_crossing_asynchronous_SS.rpt \
+		$(CHECK_OPENROAD) scripts/shift_crossing.tcl 2>&1 | tee $(CHECK_LOGS)/shift_crossing_bad_asynchronous.log
+	grep -q "^FAIL shift_crossing SS" $(CHECK_LOGS)/shift_crossing_bad_bypass.log
+	grep -q "core flop hold: negative min slack" $(CHECK_LOGS)/shift_crossing_bad_bypass.log
+	grep -q "^FAIL shift_crossing SS" $(CHECK_LOGS)/shift_crossing_bad_asynchronous.log
+	grep -q "core flop hold: no constrained min path" $(CHECK_LOGS)/shift_crossing_bad_asynchronous.log
+	@echo "shift-crossing-bad: the check failed on the bypassed latch and on the asynchronous bounds, as it must"
