@@ -318,6 +318,16 @@ buffer chains to within half a buffer delay of the latest one at SS. The SRAM cl
 while it is built and join the register tree afterwards, so that the memories are clocked with the
 registers instead of ahead of them. ``hclk`` gets a tree of its own.
 
+The yield rule takes as trunk every clock net from the pin down to the input of the last buffer
+above a leaf cluster, a buffer or clock gate that drives register, latch or SRAM clock pins. The
+rule report traces these nets in the tree. With the tree built as above they are 1,859 nets (run
+T1), because the tree builder puts two to four buffer levels under 786 of the 796 split gates, and
+only the 17 H-tree nets are routed on M6 and M7. Routed as clock nets, all 1,859 took the global
+router 39 minutes and lost their double spacing on 123 nets (run T2), while the 254 nets of a tree
+whose split gates drive their registers directly routed cleanly in 134 s (run T2b). The tree must
+therefore end at the split gates, with the clusters balanced by placement instead of buffer chains.
+That tree has not been built yet.
+
 Scan
 ~~~~
 
@@ -332,13 +342,26 @@ Routing and timing repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Signals and clocks are routed on M2 to M7. For global routing only, a clock is defined on ``clk``
-whose network stops at the sixteen taps, so that the router takes the 17 trunk nets, and only
+whose network stops at the sixteen taps, so that the router takes the 17 H-tree nets, and only
 those, to M6 and M7 with double spacing. Detailed routing starts only from a global route without
 overflow.
 
-Placement estimates the routed data paths too fast, by up to 84 ps at SS in run F1, so the routed
-and filled block is extracted and repaired once more (``flow/eco.tcl``). The repair swaps cells to
-faster threshold flavours on failing setup paths and launching flops to slower ones on hold misses,
-because the flavours of a cell share one layout. The repaired block is filled and extracted again
-as ``7_final``. This repair is not yet in the sign-off chain: its swaps left 655 nets open in run W2,
-so you sign off and hand on ``6_final``.
+Signal wires are estimated at 50.4 ohm/um and 0.186 fF/um, the totals of the extracted signal nets
+of run F1 over their placement estimate (run L1). The platform's layer values, weighted by the
+layers that the router used, gave 32.5 ohm/um and 0.172 fF/um and left 70 ps of setup to be lost
+between the tree and extraction. Placement repairs setup with a 20 ps margin and the tree stage
+with 30 ps.
+
+The block is then routed globally once for repair alone (``flow/grt.tcl``). Slew, setup and hold
+are repaired on the global routes' parasitics, setup with a 40 ps margin, which covers the loss
+from global route to extraction on all but one of the 200 worst endpoints of run L1 (27.6 ps mean,
+46.5 ps worst), and hold with 3 ps. The routing stage routes the repaired block again from a fresh
+global route.
+
+The routed block is extracted and repaired once more by threshold swaps alone (``flow/eco.tcl``).
+The three flavours of a cell share one layout, pins included, so a swap leaves every wire and
+spacing as the router drew it, and the stage checks each swap's pin shapes. A setup swap is kept
+only where every hold path through the cell keeps 1 ps at FF, and a hold swap only where every
+setup path keeps 2 ps at SS. SLVT cells are held under 28%. The stage stops unless the detailed
+router left no violation and every net has its wire. New or resized cells would need the detailed
+router again, which on this block reroutes every net instead of the changed ones.

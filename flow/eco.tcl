@@ -157,85 +157,58 @@ proc path_cells {path} {
     return [lmap stage [lsort -real -decreasing -index 1 $stages] {lindex $stage 0}]
 }
 
-# Repair setup at SS
-# Each failing path swaps its slowest cell that can go faster while every hold path through that
-# cell keeps its margin at FF, round by round.
-set setup_margin 2.0
-set hold_margin 1.0
-set setup_swaps 0
-for {set round 1} {$round <= 30} {incr round} {
-    set paths [find_timing_paths -path_delay max -scenes ss -group_path_count 5000 -endpoint_path_count 1 -slack_max $setup_margin]
-    if {![llength $paths]} {
-        break
-    }
-    # Read the paths before any swap, which invalidates them
-    set worst [get_property [lindex $paths 0] slack]
-    set failing {}
-    foreach path $paths {
-        if {[get_property $path slack] < $setup_margin} {
-            lappend failing [path_cells $path]
+# Swap cells on failing paths, round by round
+# Each failing path swaps its slowest cell that has a flavour in the given order, where every
+# path of the other check through that cell keeps its margin.
+proc repair_rounds {delay scene margin order check_delay check_scene check_margin label} {
+    set total 0
+    for {set round 1} {$round <= 30} {incr round} {
+        set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 5000 \
+            -endpoint_path_count 1 -slack_max $margin]
+        if {![llength $paths]} {
+            break
         }
-    }
-    set swapped 0
-    set tried {}
-    foreach cells $failing {
-        foreach cell $cells {
-            if {[dict exists $tried [get_full_name $cell]]} {
-                continue
-            }
-            dict set tried [get_full_name $cell] 1
-            if {[try_swap $cell $faster min ff $hold_margin]} {
-                incr swapped
-                break
+
+        # Read the paths before any swap, which frees them
+        set worst [get_property [lindex $paths 0] slack]
+        set failing {}
+        foreach path $paths {
+            if {[get_property $path slack] < $margin} {
+                lappend failing [path_cells $path]
             }
         }
+
+        # Swap one cell a path
+        set swapped 0
+        set tried {}
+        foreach cells $failing {
+            foreach cell $cells {
+                if {[dict exists $tried [get_full_name $cell]]} {
+                    continue
+                }
+                dict set tried [get_full_name $cell] 1
+                if {[try_swap $cell $order $check_delay $check_scene $check_margin]} {
+                    incr swapped
+                    break
+                }
+            }
+        }
+        incr total $swapped
+        puts [format "%s round %d: %d paths under %.1f ps, %d cells swapped, worst %.2f ps" $label $round \
+            [llength $failing] $margin $swapped $worst]
+        if {!$swapped} {
+            break
+        }
     }
-    incr setup_swaps $swapped
-    puts [format "Setup round %d: %d paths under %.1f ps, %d cells made faster, worst %.2f ps" $round \
-        [llength $failing] $setup_margin $swapped $worst]
-    if {!$swapped} {
-        break
-    }
+    return $total
 }
 
-# Repair hold at FF
-# Each hold miss swaps a cell of its path to a slower flavour while every setup path through that
-# cell keeps its margin at SS.
-set hold_swaps 0
-for {set round 1} {$round <= 10} {incr round} {
-    set paths [find_timing_paths -path_delay min -scenes ff -group_path_count 2000 -endpoint_path_count 1 -slack_max $hold_margin]
-    if {![llength $paths]} {
-        break
-    }
-    # Read the paths before any swap, which invalidates them
-    set worst [get_property [lindex $paths 0] slack]
-    set failing {}
-    foreach path $paths {
-        if {[get_property $path slack] < $hold_margin} {
-            lappend failing [path_cells $path]
-        }
-    }
-    set swapped 0
-    set tried {}
-    foreach cells $failing {
-        foreach cell $cells {
-            if {[dict exists $tried [get_full_name $cell]]} {
-                continue
-            }
-            dict set tried [get_full_name $cell] 1
-            if {[try_swap $cell $slower max ss $setup_margin]} {
-                incr swapped
-                break
-            }
-        }
-    }
-    incr hold_swaps $swapped
-    puts [format "Hold round %d: %d paths under %.1f ps, %d cells made slower, worst %.2f ps" $round \
-        [llength $failing] $hold_margin $swapped $worst]
-    if {!$swapped} {
-        break
-    }
-}
+# Repair setup at SS, then hold at FF
+# Hold comes second, so that it also covers short paths that the setup swaps made faster.
+set setup_margin 2.0
+set hold_margin 1.0
+set setup_swaps [repair_rounds max ss $setup_margin $faster min ff $hold_margin Setup]
+set hold_swaps [repair_rounds min ff $hold_margin $slower max ss $setup_margin Hold]
 
 # Check that the swaps left every wire
 set unrouted [unrouted_nets]
