@@ -3,8 +3,11 @@
 source /opt/signoff/sdc.tcl
 
 # Core and fabric clocks
-create_clock -name clk -period 10000 [get_ports clk]
-create_clock -name hclk -period 10000 [get_ports hclk]
+# The tester pulses clk and hclk with one 100 MHz waveform during shift, so the two clocks are
+# synchronous here and every scan path between them, chain 15 through its lockup latch included, is
+# timed for setup and hold. The functional mode's asynchronous bounds do not apply.
+create_clock -name clk -period 10000 -waveform {0 5000} [get_ports clk]
+create_clock -name hclk -period 10000 -waveform {0 5000} [get_ports hclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -77,12 +80,10 @@ set_max_delay 998 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Bridge between the domains
-# The clocks are asynchronous and meet only in the bridge, whose request and acknowledge
-# pass two-flop synchronizers while its address and data are held. Bound every crossing to one core period.
-set_max_delay 998 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# Same bound from the fabric side.
-set_max_delay 998 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-# Hold between asynchronous clocks has no meaning, the synchronizers absorb it.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-# Same for the fabric side.
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# Waive hold on the D pins that take the bridge's data and handshake from the fabric clock. They carry
+# no shift data, since every scan flop takes SI while scan_en is high, but the kit's scan flop times D
+# whatever SE is. Setup stays timed, and so does every SI path.
+set_false_path -hold -from [get_clocks hclk] -to [get_pins {u_bridge/take_*/D u_bridge/u_request_sync/stage1*/D}]
+# Waive hold the same way on the D pins that take the acknowledge, the core reset and the read data
+# from the core clock.
+set_false_path -hold -from [get_clocks clk] -to [get_pins {u_bridge/u_acknowledge_sync/stage1*/D u_bridge/u_core_reset_sync/stage1*/D u_ahb/read_data*/D}]

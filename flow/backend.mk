@@ -9,7 +9,7 @@ STREAM_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
 	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: cts grt route eco finish gds views
+.PHONY: cts grt route eco finish gds
 
 # Clock tree, balance and timing repair
 cts: $(BUILD)/4_cts.odb
@@ -55,15 +55,5 @@ $(BUILD)/%_final.gds: $(BUILD)/%_final.def $(call stamp,gds,scripts/stream_gds.p
 		$(KLAYOUT_PYTHON) scripts/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $< --top gms \
 		--lef $(STREAM_LEFS) --gds $(STREAM_GDS) --allow-empty 'fake.*' --out $@ 2>&1 | tee $$log || { rm -f $@; exit 1; }
 
-# Abstract and timing models, one corner a session
-views: $(VIEWS)/gms_ss.lib $(VIEWS)/gms_ff.lib $(VIEWS)/gms.lef
-
-$(VIEWS)/gms_ss.lib: export VIEW_CORNER = SS
-$(VIEWS)/gms_ss.lib: $(BUILD)/6_final.odb $(call stamp,views,flow/views.tcl flow/load.tcl constraints/gms_func.sdc)
-	$(call stage,views,views_ss)
-
-$(VIEWS)/gms.lef: $(VIEWS)/gms_ss.lib
-
-$(VIEWS)/gms_ff.lib: export VIEW_CORNER = FF
-$(VIEWS)/gms_ff.lib: $(BUILD)/6_final.odb $(call stamp,views,flow/views.tcl flow/load.tcl constraints/gms_func.sdc)
-	$(call stage,views,views_ff)
+# Hand-off views and their check
+include flow/views.mk
