@@ -220,6 +220,96 @@ mode does; the flow figures leave it free. Area is standard cells and macros as 
      - rule report: 135 trunk pieces
      - 
      - backend.rst
+   * - L1
+     - 9609899
+     - setup loss on the 200 worst endpoints, C9 placement estimate, R5 global routes, F1 extracted
+     - +5.6, -45.5, -83.8
+     - 
+     - 
+     - 
+     - 
+     - 
+     - timing_loss.rst
+   * - H1
+     - 9609899
+     - hold buffers of C9 by path class
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - hold_buffers.rst
+   * - I1 to I3
+     - 9609899, then the grid of 05b67a9
+     - ``signoff run --only ir`` on F1 with its grid rebuilt, old (I1) and new (I2), and the stack check's bad grid (I3)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ir_drop.rst
+   * - S1, S2
+     - 9609899 with the shift constraints of 37125da
+     - chain 15 through its lockup latch on F1, then the shift exceptions with ``--only sdc,constrained,exceptions``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - shift_crossing.rst
+   * - T1, T2, T2a, T2b
+     - ac5d79b
+     - rule report with the trunk by structure on F1, then global routes of C9 with three trunk definitions
+     - 
+     - 
+     - 
+     - 0 in all three
+     - 
+     - 
+     - trunk_rule.rst
+   * - P7
+     - 05b67a9
+     - placement with every port buffered and the new wire estimate, 20 ps margin
+     - +22.3
+     - 0
+     - 
+     - 
+     - 
+     - 9,893
+     - backend.rst
+   * - C10
+     - 05b67a9
+     - clock tree, 30 ps setup margin, 4,028 hold buffers, 1,928 balance buffers
+     - +17.3
+     - 0
+     - -0.2 at FF
+     - 
+     - 
+     - 11,413
+     - backend.rst
+   * - G1
+     - ac5d79b
+     - global route and repair on its parasitics (before repair +6.2 and -2.9 at FF)
+     - +19.5
+     - 0
+     - +2.7 at FF
+     - 0
+     - 
+     - 11,462
+     - backend.rst
+   * - R6
+     - ac5d79b
+     - global and detailed routing of G1, 69 minutes
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 11,462
+     - backend.rst
    * - P1
      - 9042416
      - ``signoff run --only structure,crossings,slack,electrical,power,ir`` on ``6_final``

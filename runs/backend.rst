@@ -329,3 +329,66 @@ power. Every remaining fail matched its row (OPEN), structure passed with the un
 and the timing figures equalled W1's (-83.754 ps setup, -3.819 ps hold). The block drew 31.8 mW,
 19.0 mW in the macros, each bank 3.995 to 4.003 mW and each table 1.497 mW, and VSS dropped 4.45%
 (31.2 mV) at ``u_iso/u_bank3/u_ram``.
+
+Repair on global routes and the new layout (P7, C10, G1, R6)
+------------------------------------------------------------
+
+Run L1 measured where setup was lost between the tree and sign-off: 42.6 ps on average from the
+placement estimate to the global routes and 27.6 ps from the global routes to extraction, over the
+200 worst endpoints of F1, nearly all of it in the data paths. The platform's wire values, weighted
+by the layers the router used, gave the same figures as before, so the signal estimate is now the
+extracted nets' own, 50.4 ohm/um and 0.186 fF/um. Placement then repairs with a 20 ps margin and
+the tree stage with 30 ps. A new stage routes the block globally and repairs slew, setup (40 ps
+margin) and hold (3 ps) on those routes, and the routing stage starts again from a fresh global
+route.
+
+The same pass buffers every port at placement and runs every repair without buffer removal, keeps
+synchronizer stages together in the scan chains and pairs no flops across the clocks, and draws the
+M8 straps across the whole core. The floorplan check passed every item on P7, port buffers and
+synchronizer stitching included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS, ps
+     - Hold at FF, ps
+     - Area, um2
+     - Notes
+   * - P7
+     - +22.3
+     - 
+     - 9,893
+     - 1,400 port buffers, chains of 649 to 656 flops, 102 ``hclk`` flops ahead of the lockup latch
+   * - C10
+     - +17.3
+     - -0.2
+     - 11,413
+     - 721 gate clones, 1,928 balance buffers, 4,028 hold buffers (4,962 in C9), port registers
+       within 12.0 ps of the mean
+   * - G1 before repair
+     - +6.2
+     - -2.9
+     - 
+     - 2 slew misses on the global routes
+   * - G1 after repair
+     - +19.5
+     - +2.7
+     - 11,462
+     - 94 cells resized, 655 hold buffers
+   * - R6
+     - 
+     - 
+     - 11,462
+     - 0 overflow, 0 violations after detailed routing (69 minutes), 0 unrouted nets, H-tree 688 um
+       on M6 and M7 with 2 pieces over 1 um below M6
+
+The loss from the tree to the global routes fell from 50 ps (C9 to R5) to 11 ps (C10 to G1), since
+the tree now times its wires near their routed values. The ECO stage changed too: new or resized
+cells made the detailed router reroute the whole block on top of its old wires (over a million
+violations in its first pass in a trial on R5), so the stage now swaps threshold flavours only,
+through the timer, with no global router open. On R5's database it took setup from -83.75 to
++1.00 ps with 480 swaps and 23 hold swaps and left every wire in place. The hold misses at
+-3.8 ps on scan inputs stayed, because their launching flops' own setup paths left no room.
+
+Not done in this pass: the whole sign-off run, the project checks and the views on the new layout.
