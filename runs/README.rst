@@ -310,6 +310,16 @@ mode does; the flow figures leave it free. Area is standard cells and macros as 
      - 0
      - 11,462
      - backend.rst
+   * - E4
+     - 1ff0a42
+     - threshold-swap ECO on R6, extracted (before: -19.0 setup, -2.0 hold at FF)
+     - +9.8
+     - 0
+     - -2.0 at FF
+     - 
+     - 0, no open net
+     - 11,462
+     - backend.rst
    * - P1
      - 9042416
      - ``signoff run --only structure,crossings,slack,electrical,power,ir`` on ``6_final``

@@ -391,4 +391,9 @@ through the timer, with no global router open. On R5's database it took setup fr
 +1.00 ps with 480 swaps and 23 hold swaps and left every wire in place. The hold misses at
 -3.8 ps on scan inputs stayed, because their launching flops' own setup paths left no room.
 
+Run E4 is that stage on R6. Extracted, R6 read -19.02 ps of setup at SS (TNS -0.45 ns) and
+-1.97 ps of hold at FF, against -83.75 ps and -3.82 ps for R5. The ECO made 25 cells faster in
+one round and ended at +9.79 ps and TNS 0, with SLVT at 18.79%, no routing violation and no open
+net. It found no hold swap for the 24 hold paths under 1 ps, so hold at FF stays at -1.97 ps.
+
 Not done in this pass: the whole sign-off run, the project checks and the views on the new layout.
