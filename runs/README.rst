@@ -320,6 +320,16 @@ mode does; the flow figures leave it free. Area is standard cells and macros as 
      - 0, no open net
      - 11,462
      - backend.rst
+   * - F3
+     - 7570571
+     - fill and extraction of E4 (``6_final``), layout picture runs/route/layout.png
+     - +9.8 (extracted)
+     - 0
+     - -2.0 at FF
+     - 0
+     - 0
+     - 11,462
+     - backend.rst
    * - P1
      - 9042416
      - ``signoff run --only structure,crossings,slack,electrical,power,ir`` on ``6_final``

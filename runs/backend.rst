@@ -396,4 +396,8 @@ Run E4 is that stage on R6. Extracted, R6 read -19.02 ps of setup at SS (TNS -0.
 one round and ended at +9.79 ps and TNS 0, with SLVT at 18.79%, no routing violation and no open
 net. It found no hold swap for the 24 hold paths under 1 ps, so hold at FF stays at -1.97 ps.
 
-Not done in this pass: the whole sign-off run, the project checks and the views on the new layout.
+The finishing stage filled and extracted E4 as ``6_final`` (run F3) with the same figures, +9.79 ps
+of setup at SS and -1.97 ps of hold at FF, and its picture is ``runs/route/layout.png``.
+
+Not done in this pass: the GDS, the whole sign-off run, the project checks and the views on the new
+layout.
