@@ -330,6 +330,16 @@ mode does; the flow figures leave it free. Area is standard cells and macros as 
      - 0
      - 11,462
      - backend.rst
+   * - P2
+     - 8058ac9
+     - ``signoff run --only structure,crossings,slack,electrical,ir`` on F3
+     - setup passes
+     - 
+     - -1.97 at FF, 8 endpoints
+     - 
+     - 
+     - 11,462
+     - backend.rst
    * - P1
      - 9042416
      - ``signoff run --only structure,crossings,slack,electrical,power,ir`` on ``6_final``

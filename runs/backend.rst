@@ -399,5 +399,19 @@ net. It found no hold swap for the 24 hold paths under 1 ps, so hold at FF stays
 The finishing stage filled and extracted E4 as ``6_final`` (run F3) with the same figures, +9.79 ps
 of setup at SS and -1.97 ps of hold at FF, and its picture is ``runs/route/layout.png``.
 
-Not done in this pass: the GDS, the whole sign-off run, the project checks and the views on the new
-layout.
+Run P2 is ``signoff run signoff/gms.toml --only structure,crossings,slack,electrical,ir -j 12`` on
+F3 and its GDS. Its verdicts::
+
+   PASS  structure    7 of 7 items passed
+   FAIL  crossings    7 of 8 items passed   (only the stale pending row of chain 10)
+   FAIL  electrical   11 of 14 items passed (the stale port buffer row; slew 1 pin at SS)
+         slew/func/SS: 1 pins over; worst place5221/A 0.3214 ns (at most 0.32)
+   FAIL  slack        31 of 35 items passed (the stale setup and shift SS rows; hold at FF)
+         hold/func/FF: -0.00197 ns, u_readout/stage1_reg[236]$_DFF_P_/QN to
+         u_readout/stage1_reg[232]$_DFF_P_/SI; 8 of 22025 endpoints miss
+
+Setup passes in every mode and corner, and so do the crossings, the port buffers and chain 15 in
+shift, so their pending rows were removed. What is left of timing is hold at FF on eight scan
+steps by at most 1.97 ps and one slew pin over by 1.4 ps.
+
+Not done in this pass: the whole sign-off run, the project checks and the views on the new layout.
