@@ -270,6 +270,16 @@ mode does; the flow figures leave it free. Area is standard cells and macros as 
      - 
      - 
      - trunk_rule.rst
+   * - V1
+     - 37125da
+     - views of F1 and ``check-views``, ``check-views-bad``: every part passes, 5,726 port slacks within 0.001 ps of flat timing, all four bad inputs fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - doc/integration.rst
    * - P7
      - 05b67a9
      - placement with every port buffered and the new wire estimate, 20 ps margin
