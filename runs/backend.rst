@@ -410,8 +410,11 @@ F3 and its GDS. Its verdicts::
          hold/func/FF: -0.00197 ns, u_readout/stage1_reg[236]$_DFF_P_/QN to
          u_readout/stage1_reg[232]$_DFF_P_/SI; 8 of 22025 endpoints miss
 
-Setup passes in every mode and corner, and so do the crossings, the port buffers and chain 15 in
-shift, so their pending rows were removed. What is left of timing is hold at FF on eight scan
+   FAIL  ir           2 of 3 items passed   (only the stale VSS row)
+         drop/VDD 1.6496 % (at most 2.5), drop/VSS 1.515 % (at most 2.5)
+
+Setup passes in every mode and corner, and so do the crossings, the port buffers, chain 15 in
+shift and the static drop on both rails, so their pending rows were removed. What is left of timing is hold at FF on eight scan
 steps by at most 1.97 ps and one slew pin over by 1.4 ps.
 
 Not done in this pass: the whole sign-off run, the project checks and the views on the new layout.
