@@ -234,6 +234,28 @@ foreach inst [$block getInsts] {
 }
 result keepouts [expr {!$intruders}] "$intruders cells inside the keep-out of 1.0 um beside and 0.54 um above and below each macro"
 
+# Find a net and the nets that buffers behind it drive, up to eight buffers deep
+proc buffered_nets {net} {
+    set reached {}
+    set frontier [list $net]
+    for {set depth 0} {$depth <= 8 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach candidate $frontier {
+            if {$candidate eq "NULL" || $candidate in $reached} {
+                continue
+            }
+            lappend reached $candidate
+            foreach iterm [$candidate getITerms] {
+                if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                    lappend next [[[$iterm getInst] findITerm Y] getNet]
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $reached
+}
+
 # Find the loads of a net that lie off the scan path
 # Scan inputs, lockup latches and the buffers that lead only to a scan_out port do not count.
 proc functional_loads {net} {
@@ -322,7 +344,10 @@ if {[file exists $chains_file]} {
                 set output_pin QN
                 incr flop_count
             }
-            if {[[$inst findITerm $data_pin] getNet] ne $net} {
+            # Repair may buffer a long step between two flops, so the buffers that the previous
+            # output drives are followed to the data pin.
+            set data_net [[$inst findITerm $data_pin] getNet]
+            if {$data_net ni [buffered_nets $net]} {
                 lappend broken "chain $index at $name"
                 break
             }
@@ -331,22 +356,7 @@ if {[file exists $chains_file]} {
         # Follow the buffers that repair put before the scan output
         # The last flop's output can also feed logic, so every buffer among its loads is tried.
         set scan_out_net [[$block findBTerm [dict get $chain scan_out]] getNet]
-        set frontier [list $net]
-        for {set depth 0} {$depth < 8 && $scan_out_net ni $frontier} {incr depth} {
-            set next {}
-            foreach candidate $frontier {
-                if {$candidate eq "NULL"} {
-                    continue
-                }
-                foreach iterm [$candidate getITerms] {
-                    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-                        lappend next [[[$iterm getInst] findITerm Y] getNet]
-                    }
-                }
-            }
-            set frontier $next
-        }
-        if {$scan_out_net in $frontier} {
+        if {$scan_out_net in [buffered_nets $net]} {
             set net $scan_out_net
         }
         if {$scan_out_net ne $net} {
