@@ -134,8 +134,9 @@ ci:
 # Every check runs, however many fail, and the target fails if any did.
 signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds views
 	status=0; \
-	signoff run signoff/gms.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/gms.toml -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) CHECK_DB=$(BUILD)/6_final.odb checks checks-bad || status=1; \
+	$(MAKE) check-views check-views-bad || status=1; \
 	exit $$status
 
 clean:

@@ -210,6 +210,68 @@ set hold_margin 1.0
 set setup_swaps [repair_rounds max ss $setup_margin $faster min ff $hold_margin Setup]
 set hold_swaps [repair_rounds min ff $hold_margin $slower max ss $setup_margin Hold]
 
+# Repair slew by faster drivers
+# The detailed routes can leave a few pins over the Liberty limit of 320 ps at SS that the
+# global routes kept under it (run P2: one pin at 321.4 ps). The limit is tightened by 5% here,
+# the ECO's own margin, and the driver of each net with a pin over it is swapped to a faster
+# flavour, kept only if hold through it keeps its margin at FF. The tightened limit stays in
+# this session alone; the database holds no constraint.
+set slew_limit_ps 320.0
+set slew_margin 0.05
+set_max_transition [expr {$slew_limit_ps * (1 - $slew_margin)}] [current_design]
+proc capture_report {command} {
+    set file [file tempfile name]
+    close $file
+    sta::redirect_file_begin $name
+    uplevel 1 $command
+    sta::redirect_file_end
+    set file [open $name]
+    set text [read $file]
+    close $file
+    file delete $name
+    return $text
+}
+proc slew_violators {} {
+    set pins {}
+    foreach line [split [capture_report {report_check_types -max_slew -violators}] "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+            lappend pins $pin
+        }
+    }
+    # A line that the pattern misses must not read as a clean pin
+    if {[llength $pins] != [sta::max_slew_violation_count]} {
+        error "ECO: read [llength $pins] slew violators, the timer counts [sta::max_slew_violation_count]"
+    }
+    return $pins
+}
+set slew_swaps 0
+for {set round 1} {$round <= 5} {incr round} {
+    set pins [slew_violators]
+    set swapped 0
+    set tried {}
+    foreach name $pins {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            if {[dict exists $tried [get_full_name $cell]]} {
+                continue
+            }
+            dict set tried [get_full_name $cell] 1
+            incr swapped [try_swap $cell $faster min ff $hold_margin]
+        }
+    }
+    incr slew_swaps $swapped
+    puts [format "Slew round %d: %d pins over %.0f ps, %d drivers swapped" $round [llength $pins] \
+        [expr {$slew_limit_ps * (1 - $slew_margin)}] $swapped]
+    if {!$swapped} {
+        break
+    }
+}
+set slew_left [llength [slew_violators]]
+
 # Check that the swaps left every wire
 set unrouted [unrouted_nets]
 if {[llength $unrouted]} {
@@ -221,6 +283,8 @@ sta::redirect_file_begin $reports/eco_summary.rpt
 puts "ECO summary, written by flow/eco.tcl"
 puts "setup_swaps $setup_swaps"
 puts "hold_swaps $hold_swaps"
+puts "slew_swaps $slew_swaps"
+puts [format "slew_pins_over_%.0f_ps %d" [expr {$slew_limit_ps * (1 - $slew_margin)}] $slew_left]
 puts "route_violations $violations"
 puts "unrouted_nets [llength $unrouted]"
 puts [format "slvt_share %.4f" [expr {double($slvt_count) / $cell_count}]]
