@@ -400,3 +400,15 @@ Bench runs are ``signoff run`` on the RTL, with the checks named.
        traces through every buffer. On the same clone and build, with 19049e5, the steps from
        ``check-floorplan`` to the end (its bad input, utilization with its bad inputs, early
        sign-off PARTIAL with 4 passed) then passed. The whole of ``.ci/run`` was not run again.
+   * - CI3
+     - 92efaac
+     - ``.ci/run`` of the landing, as the project's CI ran it
+     - failed after 971 s in ``check-floorplan``: ``scan_chains`` broken in chains 5 to 9 and
+       ``scan_balance`` read chains of 2 to 654. The quick CI placement has no timing repair, and
+       ``repair_design`` buffered long steps between two chain flops, which the trace followed only
+       before ``scan_out``. Commit e1b2945 follows repair buffers at every step of a chain.
+   * - CI4
+     - e1b2945
+     - ``.ci/run`` on a clean clone with an empty HOME, ``NUM_CORES`` = 8
+     - passed in 18 min 11 s: mutants 90% and 95% in control, lines 100%, branches 99.7%, chains of
+       651 to 654 with every step traced, early sign-off PARTIAL with 4 passed
