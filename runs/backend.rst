@@ -418,3 +418,37 @@ shift and the static drop on both rails, so their pending rows were removed. Wha
 steps by at most 1.97 ps and one slew pin over by 1.4 ps.
 
 Not done in this pass: the whole sign-off run, the project checks and the views on the new layout.
+
+Delay cells in the ECO (EC1 to EC3)
+-----------------------------------
+
+Hold at FF on E4 missed on scan steps whose only cell is the launching flop, so no threshold swap
+could mend them. Trials EC1 to EC3 inserted a delay cell (``HB1xp67_ASAP7_75t_R``) ahead of each of
+the 24 endpoints under 1 ps at FF on E4's database, all of them with over 30 ps of setup to spare at
+SS, legalized the new cells with every other cell locked, took the wires off the nets whose pins
+changed and rerouted them incrementally (``global_route -start_incremental`` and
+``-end_incremental``, then ``detailed_route`` on 4 threads). The script was a trial and is not part
+of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - EC1
+     - cells placed at the load pin
+     - seven cells at SRAM pins stayed off the row sites (DPL-0033), because the lock missed
+       their hierarchical names
+   * - EC2
+     - cells placed at the driver, the nets of every cell within 1 um of a new one unrouted too
+       (1,102 nets)
+     - the detailed router stopped in its first pass with DRT-1231: no access point on
+       ``u_extrap/buffer_pos[50]$_DFF_P_/SE``
+   * - EC3
+     - as EC2, with a site of padding beside each new cell
+     - the same DRT-1231 on the same pin
+
+No new cell lies within 3 um of that flop, and its pins' nets kept their wires, so the router's
+own pin access on the routed block, not the new cells, leaves the pin without an access point. The
+stage therefore still swaps threshold flavours only.
