@@ -371,25 +371,40 @@ writes the list of every chain's flops in order to ``build/gms/scan_chains.txt``
      - Clock
      - Flops
      - Output
-   * - 0, 4, 8, 12
+   * - 0
      - ``clk``
-     - 653
+     - 656
+     - as shifted in
+   * - 1
+     - ``clk``
+     - 649
      - inverted
-   * - 1 to 3, 5 to 7, 9 to 11, 13, 14
+   * - 2, 3, 5 to 7, 10, 11
      - ``clk``
      - 652
      - as shifted in
+   * - 4, 12, 13
+     - ``clk``
+     - 653
+     - inverted
+   * - 8
+     - ``clk``
+     - 654
+     - as shifted in
+   * - 9, 14
+     - ``clk``
+     - 651
+     - inverted
    * - 15
      - ``hclk``, then ``clk``
-     - 145, lockup latch, 507
+     - 102, lockup latch, 550
      - as shifted in
 
 Every scan flop has only an inverted output, so a chain inverts the data once for each flop, and a
 chain of odd length delivers the complement. Chain 15 starts with the ``hclk`` flops and continues
 into ``clk`` flops behind the lockup latch ``scan_lockup_15``, clocked by ``hclk``. You must
 therefore pulse ``clk`` and ``hclk`` with one waveform, in phase, during shift, as ``gms_shift.sdc``
-states. The chains are those of placement P6, unchanged through F1, and the scan shift simulation
-passed through all 16 on ``6_final`` (run K1).
+states. The chains are those of placement P8 in the release run X1, the same as P7's.
 
 Resets
 ------

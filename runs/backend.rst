@@ -448,7 +448,14 @@ of the flow.
    * - EC3
      - as EC2, with a site of padding beside each new cell
      - the same DRT-1231 on the same pin
+   * - EC4
+     - as EC3, with the wire of that pin's net (``net1458``) taken off too
+     - past pin access, but the router then routed every net of the block again from its guides
+       on top of the kept wires, with 939,267 violations at 30% of its first pass, and was stopped
 
-No new cell lies within 3 um of that flop, and its pins' nets kept their wires, so the router's
-own pin access on the routed block, not the new cells, leaves the pin without an access point. The
-stage therefore still swaps threshold flavours only.
+No new cell lies within 3 um of that flop, so the router's own pin access on the routed block, not
+the new cells, leaves the pin without an access point. Once past it (EC4), the router took every
+net with a guide as its own to route, whatever wire the net already had. An ECO with new cells
+therefore needs a detailed route of the whole block from the kept guides, with every signal wire
+taken off first, which costs about as much as the routing stage. The stage still swaps threshold
+flavours only.
