@@ -355,13 +355,15 @@ with 30 ps.
 The block is then routed globally once for repair alone (``flow/grt.tcl``). Slew, setup and hold
 are repaired on the global routes' parasitics, setup with a 40 ps margin, which covers the loss
 from global route to extraction on all but one of the 200 worst endpoints of run L1 (27.6 ps mean,
-46.5 ps worst), and hold with 3 ps. The routing stage routes the repaired block again from a fresh
-global route.
+46.5 ps worst), and hold at FF with 8 ps. Run E4 read hold 4.7 ps worse on the extracted routes than
+G1 had on the global routes, so the 3 ps of G1 was short. The routing stage routes the repaired
+block again from a fresh global route.
 
 The routed block is extracted and repaired once more by threshold swaps alone (``flow/eco.tcl``).
 The three flavours of a cell share one layout, pins included, so a swap leaves every wire and
 spacing as the router drew it, and the stage checks each swap's pin shapes. A setup swap is kept
 only where every hold path through the cell keeps 1 ps at FF, and a hold swap only where every
-setup path keeps 2 ps at SS. SLVT cells are held under 28%. The stage stops unless the detailed
+setup path keeps 2 ps at SS. Last, the driver of each net with a pin over 95% of the 320 ps slew
+limit at SS is made faster, where hold allows. SLVT cells are held under 28%. The stage stops unless the detailed
 router left no violation and every net has its wire. New or resized cells would need the detailed
 router again, which on this block reroutes every net instead of the changed ones.
