@@ -37,7 +37,15 @@ if {$violations || [llength $unrouted]} {
     error "ECO: the routed block has $violations routing violations and [llength $unrouted] unrouted nets"
 }
 
+# Note each cell's master before any swap
+set masters_before {}
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
 # Extract the routed wires
+# Extraction drops the router's patches from the block in memory, so this session writes no
+# database. It writes its swaps instead, and flow/eco_apply.tcl puts them on the routed database.
 # The kit has one set of extraction rules, so both corners read the same parasitics.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -301,4 +309,12 @@ report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_cou
 report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew cap input_pin fanout} -digits 1 > $reports/eco_hold_paths.rpt
 
-write_db $build_dir/5_eco.odb
+# Write the swaps
+set swaps_file [open $build_dir/eco_swaps.txt w]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $masters_before [$inst getName]]} {
+        puts $swaps_file "[$inst getName] $master"
+    }
+}
+close $swaps_file
