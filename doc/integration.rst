@@ -6,9 +6,12 @@ macro, with no channel around it, and connect the chip's nets to its pins. The c
 and the chip's own nets on every fourth M6 and M7 track cross the block. This note gives what the
 chip needs beyond the interface document.
 
-Every figure below names the run that made it. Run V1 built the views of ``6_final`` of run F1 and
-checked them (``make views check-views``). The block is not signed off (see the README), and the
-views are those of F1.
+Every figure below names the run that made it. The release run X1 built the block from a clean
+checkout and wrote the views of its ``6_final`` (``make signoff``). The block is not signed off
+(see the README). The database of X1 lacks the detailed router's patches, which the ECO stage lost
+when it wrote its database after extraction, so the GDS of X1 breaks routing and DRC rules that the
+router had met. The pins, obstructions and timing of the views do not depend on the patches. Earlier
+figures come from run V1, the views of F1.
 
 Views
 -----
@@ -155,8 +158,10 @@ Clock arrival and port timing
 Every port budget of the specification counts from the mean arrival of the clock at the block's
 registers, not from the clock pin. Your tree must therefore deliver ``clk`` to the block's pin
 early by the block's own insertion delay, so that the block's registers see the clock with yours.
+The tables of this section were written by ``scripts/port_timing.py`` from the timing models of
+the release run X1.
 
-.. list-table::
+.. list-table:: Clock arrival, run X1
    :header-rows: 1
 
    * - Clock
@@ -165,25 +170,25 @@ early by the block's own insertion delay, so that the block's registers see the 
      - Earliest to latest register, ps
    * - ``clk``
      - SS
-     - 304.8
-     - 279.7 to 356.1
+     - 315.5
+     - 287.0 to 351.3
    * - ``clk``
      - FF
-     - 183.6
-     - 169.5 to 206.6
+     - 189.6
+     - 170.4 to 214.7
    * - ``hclk``
      - SS
      - 101.1
-     - 95.1 to 112.8
+     - 94.8 to 107.6
    * - ``hclk``
      - FF
-     - 60.5
-     - 57.7 to 64.0
+     - 60.3
+     - 57.5 to 63.7
 
-The mean is that of run V1. The range is the models' clock tree path (``min_clock_tree_path`` and
-``max_clock_tree_path``).
+The range is the models' clock tree path (``min_clock_tree_path`` and ``max_clock_tree_path``) for
+the rising edge.
 
-The tables below give the timing at the pins of the V1 models, counted from the mean arrival of the
+The tables below give the timing at the pins of the X1 models, counted from the mean arrival of the
 clock edge. For an input, the data must reach the pin the setup time before the capturing edge and
 stay the hold time after it (a negative hold time lets it change that much before the edge). For an
 output, the pin changes between the earliest and the latest time after the launching edge, with
@@ -191,7 +196,7 @@ output, the pin changes between the earliest and the latest time after the launc
 You add your uncertainty, and compare with the budget, which is the time that your side of the path
 may take.
 
-.. list-table:: Inputs
+.. list-table:: Inputs, run X1
    :header-rows: 1
 
    * - Interface
@@ -204,47 +209,47 @@ may take.
    * - Muon streams
      - ``clk``
      - 400
-     - 294.2
-     - -55.5
-     - 175.1
-     - -26.8
+     - 388.2
+     - -88.7
+     - 221.7
+     - -39.9
    * - Calorimeter stream
      - ``clk``
      - 500
-     - 266.2
-     - -60.9
-     - 152.6
-     - -27.0
+     - 387.0
+     - -71.2
+     - 245.1
+     - -22.6
    * - ``ro_in``
      - ``clk``
      - 350
-     - 254.7
-     - -86.4
-     - 117.1
-     - -34.5
+     - 299.7
+     - -104.6
+     - 142.2
+     - -43.1
    * - AHB-Lite
      - ``hclk``
      - 2,250
-     - 298.7
-     - -12.2
-     - 152.3
-     - -5.6
+     - 388.6
+     - -53.1
+     - 194.9
+     - -24.1
    * - ``scan_in[14:0]``
      - ``clk``
      - 400
-     - 181.9
-     - -25.5
-     - 86.0
-     - -11.2
+     - 201.5
+     - -85.5
+     - 105.3
+     - -39.6
    * - ``scan_in[15]``
      - ``hclk``
      - 2,250
-     - 77.9
-     - -42.6
-     - 38.3
-     - -17.6
+     - 108.8
+     - -60.2
+     - 58.4
+     - -37.9
 
-.. list-table:: Outputs
+.. list-table:: Outputs, run X1
    :header-rows: 1
 
    * - Interface
@@ -257,39 +262,39 @@ may take.
    * - ``ro_out``
      - ``clk``
      - 350
-     - 82.4
-     - 169.1
-     - 43.5
-     - 84.3
+     - 100.7
+     - 178.7
+     - 53.2
+     - 93.7
    * - Sorted muons
      - ``clk``
      - 450
-     - 71.1
-     - 208.7
-     - 35.8
-     - 105.1
+     - 82.3
+     - 207.8
+     - 41.6
+     - 103.1
    * - AHB-Lite
      - ``hclk``
      - 2,250
-     - 93.9
-     - 131.5
-     - 49.3
-     - 61.9
+     - 102.1
+     - 140.3
+     - 52.5
+     - 69.1
    * - ``scan_out``
      - ``clk``
      - 450
-     - 94.6
-     - 205.1
-     - 49.5
-     - 106.1
+     - 123.1
+     - 245.6
+     - 63.3
+     - 137.5
 
-For example, a calorimeter input that arrives 500 ps after the edge leaves 998 - 30 - 500 - 266.2
-= 201.8 ps of setup margin at SS. Note that the AHB-Lite inputs hold for 5.6 ps less than the edge
-at FF, which leaves 2.4 ps short of the 8 ps hold uncertainty unless your driver adds delay. Sign-off
-(run W1), with a ``BUFx2_ASAP7_75t_R`` at every input, found hold misses only on scan inputs.
+For example, a calorimeter input that arrives 500 ps after the edge leaves 998 - 30 - 500 - 387.0
+= 81.0 ps of setup margin at SS. A muon input at its 400 ps budget leaves 998 - 30 - 400 - 388.2 =
+179.8 ps. Every input holds for at least 22.6 ps less than the edge at FF, more than the 8 ps hold
+uncertainty.
 
 ``rst_n`` is asynchronous and enters a two-stage synchronizer. The models give it a setup time
-only (9.2 ps at SS and 2.2 ps at FF), counted like the others from the clock. The block's own
+only (50.3 ps at SS and 26.2 ps at FF), counted like the others from the clock. The block's own
 constraints bound it to one core period from the pin instead, which ignores clock latency and
 cannot be written as a Liberty arc, so bound the wire on your side in the same way.
 
@@ -353,10 +358,10 @@ x 7.140 um (left edges). Inside the block they join M8 straps, M5 straps and the
 Static IR drop is shared between the block and the chip, because the drop of your grid to the M9
 pins adds to the block's own. The block's share is 2.5% of the supply on each rail (15.8 mV at
 0.63 V), measured from its M9 pins at the workload's power. If you sign off the chip at 5%, your
-grid has the other 2.5% to the pins. Run P1 measured the block's ``VSS`` drop at 4.45% (31.2 mV) at
-``u_iso/u_bank3/u_ram``, over its share, while ``VDD`` passed. Until that is repaired, your grid has
-0.55% on ``VSS``. The P1 figure is an estimate, since it rests on the stated power of the SRAMs (4 mW
-a bank and 1.5 mW a table) and on their typical-only models.
+grid has the other 2.5% to the pins. Sign-off of the release run (W3) measured the block's static
+drop at 1.66% on ``VDD`` (11.6 mV) and 1.52% on ``VSS`` (10.6 mV) at 32.4 mW, with each rail fed
+over its 15 M9 pins. These figures are estimates, since they rest on the stated power of the SRAMs
+(4 mW a bank and 1.5 mW a table) and on their typical-only models.
 
 Scan
 ----

@@ -3,17 +3,17 @@ gms,bench_crossing_cycles,25
 gms,bench_latency_cycles,44
 gms,bench_traffic_end_ns,21903
 gms,bench_traffic_start_ns,17880
-gms,cell_area_um2,9354.76
+gms,cell_area_um2,9765
 gms,core_area_um2,18397.4
 gms,die_area_um2,18695.8
 gms,die_aspect,1.4
-gms,excepted_endpoints,664
-gms,exceptions,14
-gms,hold_slack_ns,-0.003819
+gms,excepted_endpoints,240
+gms,exceptions,12
+gms,hold_slack_ns,-0.009773
 gms,max_delays_ns,0.998
 gms,period_ns,0.998
-gms,power_mw,32.3772
-gms,setup_slack_ns,-0.083754
+gms,power_mw,32.367
+gms,setup_slack_ns,0.009812
 gms,synth_cells,64227
 gms,timed_endpoints,44673
-gms,wire_length_um,395558
+gms,wire_length_um,416873
