@@ -135,7 +135,7 @@ ci:
 signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds views
 	status=0; \
 	signoff run signoff/gms.toml -j $(NUM_CORES) --record || status=1; \
-	$(MAKE) CHECK_DB=$(BUILD)/6_final.odb checks checks-bad || status=1; \
+	$(MAKE) -k CHECK_DB=$(BUILD)/6_final.odb checks checks-bad || status=1; \
 	$(MAKE) check-views check-views-bad || status=1; \
 	exit $$status
 
