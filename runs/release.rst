@@ -106,4 +106,34 @@ because it was written by the finishing stage, which writes before it extracts. 
 makes the ECO write its swaps only, and a new step applies them to a fresh read of ``5_route``.
 The GDS misses are taken to come from the same cause, which run X1b checks.
 
-W4, ``signoff run --release`` on the same build, ended as given below.
+W4, ``signoff run --release`` on the same build, ended in ``SIGNOFF FAIL gms (not signed off):
+23 passed; failed: routing, drc, lvs, slack, record``. Its record check compared the figures with
+W1's ``runs/signoff.csv``, since W3 had not yet written its own: cell area 9,765 against 9,354.8 um2,
+240 excepted endpoints against 664 and 12 exceptions against 14, all changes of the new flow.
+
+Project checks in X1
+--------------------
+
+After W3, ``make signoff`` ran the project checks. Scan shift passed through all 16 chains, core
+skew was 46.3 ps at SS and 33.1 ps at FF (port registers -15.6 to +27.0 ps about the mean at SS),
+SLVT 17.95% and utilization 48.10%. The rule report failed on rule b alone (10,529 trunk pieces
+off M6 and M7, pending) with rules a and c clean. That failure stopped the checks target, so
+``reset-xcheck``, ``shift-crossing`` and every bad input of the checks did not run inside X1; commit
+fee8689 runs them with ``make -k``. ``check-views`` passed (``every view matches the final layout``)
+and ``check-views-bad`` failed on every bad view, as it must. ``make signoff`` took 264 minutes.
+
+The fix checked (X1b)
+---------------------
+
+X1b reran the ECO stage of commit 09f76a1, its new apply step (117 swaps on a fresh read of
+``5_route``), finishing and the GDS on X1's routed database, and then ran
+``signoff run --only routing,drc,lvs,slack,electrical``::
+
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        29 of 33 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+
+So the patches were the whole cause of the routing, DRC and GDS misses. The hold misses at FF and
+TT remain, as the swaps are the same.
