@@ -350,6 +350,67 @@ mode does; the flow figures leave it free. Area is standard cells and macros as 
      - 
      - 11,462
      - backend.rst
+   * - EC1 to EC4
+     - 92efaac, trial script
+     - delay cells ahead of E4's 24 hold endpoints, incremental routing
+     - 
+     - 
+     - 
+     - 
+     - stopped: DRT-1231, then every net rerouted
+     - 
+     - backend.rst
+   * - G2
+     - 0f9a0cc
+     - global-route repair of C10 with 8 ps hold margin; its routing was stopped, since X1 repeated it
+     - +8.1 (global routes)
+     - 0
+     - +6.6 at FF
+     - 
+     - 
+     - 
+     - release.rst
+   * - X1
+     - 0f9a0cc, sign-off step at a863aa3
+     - ``make signoff`` from a clean checkout and an empty build (P8, C11, G3, R8, E6, F5, views)
+     - +9.81 (extracted, after the ECO)
+     - 0
+     - -9.77 at FF
+     - 0
+     - 0 (router); patches lost in the ECO
+     - 11,676
+     - release.rst
+   * - W3
+     - a863aa3
+     - whole ``signoff run --record`` inside X1
+     - +9.81
+     - 
+     - -9.77 at FF, -2.23 at TT
+     - 
+     - routing, DRC, LVS fail
+     - 
+     - release.rst
+   * - W4
+     - a863aa3
+     - ``signoff run --release`` on X1
+     - +9.81
+     - 
+     - -9.77 at FF
+     - 
+     - as W3, and record
+     - 
+     - release.rst
+   * - X1b
+     - 09f76a1
+     - ECO, apply step, finish and GDS on X1's routes, then ``signoff run --only
+       routing,drc,lvs,slack,electrical``
+     - +9.81
+     - 
+     - -9.77 at FF
+     - 
+     - routing, DRC, LVS pass
+     - 11,676
+     - release.rst
    * - P1
      - 9042416
      - ``signoff run --only structure,crossings,slack,electrical,power,ir`` on ``6_final``
