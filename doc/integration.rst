@@ -152,6 +152,16 @@ all 0.032 um wide) inside the obstructions, and the router's checker found no ma
 minimum-width wire laid on each of the 1,084 reserved tracks across the placed abstract, while one
 wire on a free track of each layer shorted against the obstruction.
 
+Rule report
+-----------
+
+The rule report (``make rule-report``, written by ``scripts/check_rules.tcl``) is part of the
+hand-off. On the release run X1 it found no shape on or too near a reserved track (rule a) and
+every padded cell with its free sites (rule c), but rule b broken 10,529 times: the clock trunk,
+2,133 nets down to 1,656 leaf clusters, runs below M6 under the split clock gates. An excerpt is in
+``runs/release/rule_report_excerpt.txt``. Your nets on the reserved tracks are therefore clear of
+the block's shapes, while the block's trunk is not yet confined to M6 and M7.
+
 Clock arrival and port timing
 -----------------------------
 
