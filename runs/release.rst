@@ -137,3 +137,10 @@ X1b reran the ECO stage of commit 09f76a1, its new apply step (117 swaps on a fr
 
 So the patches were the whole cause of the routing, DRC and GDS misses. The hold misses at FF and
 TT remain, as the swaps are the same.
+
+Files
+-----
+
+``runs/release/`` holds the console of W3 and of X1b, the worst setup path at SS and the worst
+hold path at FF of W3 in the functional mode, and an excerpt of X1's rule report. The picture of
+X1's layout is ``runs/route/layout.png``.
