@@ -147,3 +147,39 @@ severity, the fix, and the test or run that covers it. Bench runs are named by t
      - The first row is ((vertex eta + 232) >> 4) - 2, and the columns are *c* - 1 to *c* + 1 mod 36.
      - ``geometry``: vertex eta 0 and 15 with energy only in row 12 or 16, and centre columns 0, 13
        and 35 with energy in one column from *c* - 2 to *c* + 2
+
+Faults found in closure
+-----------------------
+
+The runs of the back end found these faults of the plan and the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Scan chains step between register clusters whose clock arrivals differ by 51.5 ps at FF
+       (``u_calo_write`` ``write_data`` to ``beat_data``), so the step misses hold by 9.77 ps once
+       routed, although global-route repair left it 6.6 ps.
+     - high
+     - Open. Chains should step only within a cluster or toward an earlier clock, or the ECO must
+       add delay cells, which needs a detailed route of the whole block.
+     - W3 (hold at FF and TT), pending
+   * - C2
+     - The ECO wrote its database after extraction, which drops the detailed router's patches, so the
+       layout broke routing and DRC rules and its GDS lacked 16 M2 pieces.
+     - high
+     - The ECO writes its swaps, and ``flow/eco_apply.tcl`` applies them to a fresh read of the
+       routed database.
+     - W3 (failed), X1b (routing, DRC and LVS pass)
+   * - C3
+     - The tree builder adds buffer levels under the split clock gates, so the trunk reaches every
+       cluster below M6.
+     - medium
+     - Open. The tree must end at the split gates.
+     - T1, T2, T2b, rule report of X1 (rule b 10,529)
