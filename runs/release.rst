@@ -122,6 +122,12 @@ off M6 and M7, pending) with rules a and c clean. That failure stopped the check
 fee8689 runs them with ``make -k``. ``check-views`` passed (``every view matches the final layout``)
 and ``check-views-bad`` failed on every bad view, as it must. ``make signoff`` took 264 minutes.
 
+Run X1c then ran what the stop had left out, ``make -k reset-xcheck shift-crossing checks-bad``
+on X1's build at a863aa3. The four-state reset simulation passed (``RESET XCHECK PASS``), and chain
+15's crossing through ``scan_lockup_15`` met setup and hold at SS and FF (latch hold 46.7 ps at SS
+and 18.1 ps at FF). The bad inputs of scan shift, clock skew, SLVT share, utilization and the rule
+report each failed, as they must, and the reset check's self-test failed its copy without resets.
+
 The fix checked (X1b)
 ---------------------
 
