@@ -400,6 +400,16 @@ mode does; the flow figures leave it free. Area is standard cells and macros as 
      - as W3, and record
      - 
      - release.rst
+   * - X1c
+     - a863aa3
+     - ``make -k reset-xcheck shift-crossing checks-bad`` on X1's build
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release.rst
    * - X1b
      - 09f76a1
      - ECO, apply step, finish and GDS on X1's routes, then ``signoff run --only
