@@ -483,3 +483,7 @@ Bench runs are ``signoff run`` on the RTL, with the checks named.
      - ``.ci/run`` on a clean clone with an empty HOME, ``NUM_CORES`` = 8
      - passed in 18 min 11 s: mutants 90% and 95% in control, lines 100%, branches 99.7%, chains of
        651 to 654 with every step traced, early sign-off PARTIAL with 4 passed
+   * - CI5
+     - 5381ad6
+     - ``.ci/run`` on a clean clone with an empty HOME, ``NUM_CORES`` = 8
+     - passed in 19 min 29 s, early sign-off PARTIAL with 4 passed

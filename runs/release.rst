@@ -126,7 +126,7 @@ Run X1c then ran what the stop had left out, ``make -k reset-xcheck shift-crossi
 on X1's build at a863aa3. The four-state reset simulation passed (``RESET XCHECK PASS``), and chain
 15's crossing through ``scan_lockup_15`` met setup and hold at SS and FF (latch hold 46.7 ps at SS
 and 18.1 ps at FF). The bad inputs of scan shift, clock skew, SLVT share, utilization and the rule
-report each failed, as they must, and the reset check's self-test failed its copy without resets.
+report each failed, as they must, the shift crossing failed on the bypassed latch and on the asynchronous bounds, and the reset check's self-test failed its copy without resets.
 
 The fix checked (X1b)
 ---------------------
