@@ -33,8 +33,11 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(call stamp,route,flow/route.tcl flo
 # The stage stops unless every net is routed and the detailed router left no violation.
 eco: $(BUILD)/5_eco.odb
 
-$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(call stamp,eco,flow/eco.tcl flow/eco_apply.tcl flow/load.tcl flow/setup_rules.tcl constraints/gms_func.sdc)
+$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(call stamp,eco,flow/eco.tcl flow/eco_hold.tcl flow/eco_hold_setup.tcl \
+		flow/eco_lib.tcl flow/eco_apply.tcl flow/load.tcl flow/setup_rules.tcl constraints/gms_func.sdc)
 	$(call stage,eco,5_eco)
+	$(call stage,eco_hold,5_eco_hold)
+	$(call stage,eco_hold_setup,5_eco_hold_setup)
 	$(call stage,eco_apply,5_eco_apply)
 
 # Fill, netlist, constraints and parasitics

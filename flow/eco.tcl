@@ -1,6 +1,7 @@
 # Timing ECO on the routed block
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/eco_lib.tcl
 set ::clock_tree_built 1
 read_stage $build_dir/5_route.odb {SS FF}
 read_constraints
@@ -38,10 +39,7 @@ if {$violations || [llength $unrouted]} {
 }
 
 # Note each cell's master before any swap
-set masters_before {}
-foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+set masters_before [current_masters]
 
 # Extract the routed wires
 # Extraction drops the router's patches from the block in memory, so this session writes no
@@ -64,39 +62,8 @@ sta::redirect_file_end
 puts [read [open $reports/eco_before.rpt]]
 
 # Swap threshold flavours only
-# The three flavours of a cell share one layout, pins included, so a swap leaves every wire
-# and every spacing as the router left them. New or resized cells would need the detailed router
-# again, which on this block reroutes every net. Each swap is checked against the pin shapes of
-# both masters.
-set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
-set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
-proc flavour {name order} {
-    foreach {from to} $order {
-        if {[string match *$from $name]} {
-            return [string range $name 0 end-[string length $from]]$to
-        }
-    }
-    return ""
-}
-proc same_layout {master other} {
-    if {[$master getWidth] != [$other getWidth] || [$master getHeight] != [$other getHeight]} {
-        return 0
-    }
-    foreach mterm [$master getMTerms] {
-        set twin [$other findMTerm [$mterm getName]]
-        if {$twin eq "NULL"} {
-            return 0
-        }
-        set box [$mterm getBBox]
-        set twin_box [$twin getBBox]
-        foreach side {xMin yMin xMax yMax} {
-            if {[$box $side] != [$twin_box $side]} {
-                return 0
-            }
-        }
-    }
-    return 1
-}
+# New or resized cells would need the detailed router again, which on this block reroutes every
+# net, so the ECO swaps flavours alone (flow/eco_lib.tcl).
 
 # Find the worst slack through a cell
 # Each search frees the paths of the one before, so each slack is read at once.
@@ -116,16 +83,7 @@ proc worst_through {inst delay scene} {
 
 # Swap one cell, keeping it only if the other check keeps its margin
 set slvt_limit 0.28
-set cell_count 0
-set slvt_count 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE"} {
-        incr cell_count
-        if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
-            incr slvt_count
-        }
-    }
-}
+lassign [slvt_counts] cell_count slvt_count
 proc try_swap {cell order check_delay check_scene margin} {
     global db slvt_count slvt_limit cell_count
     set inst [sta::sta_to_db_inst $cell]
@@ -148,21 +106,6 @@ proc try_swap {cell order check_delay check_scene margin} {
         incr slvt_count -1
     }
     return 1
-}
-
-# Cells of a path, slowest stage first
-proc path_cells {path} {
-    set stages {}
-    set previous_arrival ""
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        set arrival [get_property $point arrival]
-        if {[get_property $pin direction] eq "output" && $previous_arrival ne ""} {
-            lappend stages [list [get_cells -of_objects $pin] [expr {$arrival - $previous_arrival}]]
-        }
-        set previous_arrival $arrival
-    }
-    return [lmap stage [lsort -real -decreasing -index 1 $stages] {lindex $stage 0}]
 }
 
 # Swap cells on failing paths, round by round
@@ -211,12 +154,14 @@ proc repair_rounds {delay scene margin order check_delay check_scene check_margi
     return $total
 }
 
-# Repair setup at SS, then hold at FF
-# Hold comes second, so that it also covers short paths that the setup swaps made faster.
+# Repair setup at SS
+# Each setup swap keeps hold at FF through its cell. Hold itself is repaired afterwards by
+# flow/eco_hold.tcl, in a session with the fast corner alone, as sign-off times it: with both
+# corners loaded, the port budgets' reference register gets another clock arrival (run H1:
+# -6.35 ps here against -12.06 ps with FF alone on one input path).
 set setup_margin 2.0
 set hold_margin 1.0
 set setup_swaps [repair_rounds max ss $setup_margin $faster min ff $hold_margin Setup]
-set hold_swaps [repair_rounds min ff $hold_margin $slower max ss $setup_margin Hold]
 
 # Repair slew by faster drivers
 # The detailed routes can leave a few pins over the Liberty limit of 320 ps at SS that the
@@ -227,31 +172,6 @@ set hold_swaps [repair_rounds min ff $hold_margin $slower max ss $setup_margin H
 set slew_limit_ps 320.0
 set slew_margin 0.05
 set_max_transition [expr {$slew_limit_ps * (1 - $slew_margin)}] [current_design]
-proc capture_report {command} {
-    set file [file tempfile name]
-    close $file
-    sta::redirect_file_begin $name
-    uplevel 1 $command
-    sta::redirect_file_end
-    set file [open $name]
-    set text [read $file]
-    close $file
-    file delete $name
-    return $text
-}
-proc slew_violators {} {
-    set pins {}
-    foreach line [split [capture_report {report_check_types -max_slew -violators}] "\n"] {
-        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
-            lappend pins $pin
-        }
-    }
-    # A line that the pattern misses must not read as a clean pin
-    if {[llength $pins] != [sta::max_slew_violation_count]} {
-        error "ECO: read [llength $pins] slew violators, the timer counts [sta::max_slew_violation_count]"
-    }
-    return $pins
-}
 set slew_swaps 0
 for {set round 1} {$round <= 5} {incr round} {
     set pins [slew_violators]
@@ -290,7 +210,6 @@ if {[llength $unrouted]} {
 sta::redirect_file_begin $reports/eco_summary.rpt
 puts "ECO summary, written by flow/eco.tcl"
 puts "setup_swaps $setup_swaps"
-puts "hold_swaps $hold_swaps"
 puts "slew_swaps $slew_swaps"
 puts [format "slew_pins_over_%.0f_ps %d" [expr {$slew_limit_ps * (1 - $slew_margin)}] $slew_left]
 puts "route_violations $violations"
@@ -306,15 +225,6 @@ sta::redirect_file_end
 puts [read [open $reports/eco_summary.rpt]]
 report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew cap input_pin fanout} -digits 1 > $reports/eco_setup_paths.rpt
-report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 \
-    -fields {slew cap input_pin fanout} -digits 1 > $reports/eco_hold_paths.rpt
 
 # Write the swaps
-set swaps_file [open $build_dir/eco_swaps.txt w]
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master ne [dict get $masters_before [$inst getName]]} {
-        puts $swaps_file "[$inst getName] $master"
-    }
-}
-close $swaps_file
+write_changed $build_dir/eco_swaps.txt $masters_before
