@@ -167,9 +167,10 @@ The runs of the back end found these faults of the plan and the flow.
        (``u_calo_write`` ``write_data`` to ``beat_data``), so the step misses hold by 9.77 ps once
        routed, although global-route repair left it 6.6 ps.
      - high
-     - Open. Chains should step only within a cluster or toward an earlier clock, or the ECO must
-       add delay cells, which needs a detailed route of the whole block.
-     - W3 (hold at FF and TT), pending
+     - The ECO's hold step offers the launching register and the capturing clock branch's own
+       cells as threshold swaps (``flow/eco_hold.tcl``). The late branch's gate and buffers go to
+       SLVT, and the launching registers of the worst steps to RVT.
+     - W3 (hold at FF and TT failed), E8, W5
    * - C2
      - The ECO wrote its database after extraction, which drops the detailed router's patches, so the
        layout broke routing and DRC rules and its GDS lacked 16 M2 pieces.
@@ -183,3 +184,12 @@ The runs of the back end found these faults of the plan and the flow.
      - medium
      - Open. The tree must end at the split gates.
      - T1, T2, T2b, rule report of X1 (rule b 10,529)
+   * - C4
+     - The ECO's hold rounds never offered a path's launching register, whose output is the first
+       point of the path, and timed hold with both corners loaded, where the port budgets count from
+       another clock arrival than sign-off's (-6.35 ps against -10.89 ps on one input path).
+     - high
+     - Hold is repaired in a session with FF alone that reads the parasitics before the
+       constraints, and its setup and slew are checked in a session with SS alone
+       (``flow/eco_hold_setup.tcl``).
+     - E7, E8

@@ -362,8 +362,15 @@ block again from a fresh global route.
 The routed block is extracted and repaired once more by threshold swaps alone (``flow/eco.tcl``).
 The three flavours of a cell share one layout, pins included, so a swap leaves every wire and
 spacing as the router drew it, and the stage checks each swap's pin shapes. A setup swap is kept
-only where every hold path through the cell keeps 1 ps at FF, and a hold swap only where every
-setup path keeps 2 ps at SS. Last, the driver of each net with a pin over 95% of the 320 ps slew
-limit at SS is made faster, where hold allows. SLVT cells are held under 28%. The stage stops unless the detailed
+only where every hold path through the cell keeps 1 ps at FF. Next, the driver of each net with a
+pin over 95% of the 320 ps slew limit at SS is made faster, where hold allows.
+
+Hold is repaired last, in a session that loads FF alone and reads the parasitics before the
+constraints, because the port budgets count from the mean clock arrival and a session with both
+corners loaded places that arrival elsewhere (run E7). Each endpoint under 2 ps first tries its
+data cells, launching register included, in a slower flavour, then the cells of the capturing
+clock's own branch in a faster one and the launching branch's in a slower one. A clock cell is kept
+only if hold to or from every register below it keeps the margin. A session with SS alone then
+keeps only the hold swaps under which setup keeps 2 ps and no driven pin exceeds 304 ps. SLVT cells are held under 28%. The stage stops unless the detailed
 router left no violation and every net has its wire. New or resized cells would need the detailed
 router again, which on this block reroutes every net instead of the changed ones.
