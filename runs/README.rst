@@ -421,6 +421,38 @@ mode does; the flow figures leave it free. Area is standard cells and macros as 
      - routing, DRC, LVS pass
      - 11,676
      - release.rst
+   * - E7
+     - 0f9a0cc, own sessions
+     - threshold swaps tried against the hold misses of X1b's ECO database, and hold read with one
+       and with both corners loaded
+     - 
+     - 
+     - -6.35 (both corners) against -12.06 (FF alone) on one input path
+     - 
+     - 
+     - 
+     - backend.rst
+   * - E8
+     - 83411c5
+     - the ECO steps (setup, hold at FF alone, setup check at SS alone, apply) on X1's routes
+     - +9.81 (extracted)
+     - 0
+     - +1.70 at FF
+     - 
+     - 0 (router)
+     - 
+     - backend.rst
+   * - W5
+     - 83411c5
+     - finish and GDS on E8, then ``signoff run --only
+       slack,clocks,electrical,routing,drc,lvs,crossings``
+     - +9.8
+     - 
+     - +2.2 at FF, +8.6 at TT, +17.1 at SS
+     - 
+     - routing, DRC and LVS pass
+     - 
+     - backend.rst
    * - P1
      - 9042416
      - ``signoff run --only structure,crossings,slack,electrical,power,ir`` on ``6_final``

@@ -459,3 +459,100 @@ net with a guide as its own to route, whatever wire the net already had. An ECO 
 therefore needs a detailed route of the whole block from the kept guides, with every signal wire
 taken off first, which costs about as much as the routing stage. The stage still swaps threshold
 flavours only.
+
+Hold in the ECO at the fast corner alone (E7, E8, W5)
+-----------------------------------------------------
+
+Every hold miss of W3 ends at a register of the ``u_calo_write/u_port_gate/u_icg_clone17`` branch,
+whose clock arrives 51.5 ps after that of the ``write_data`` registers at FF. The clone's gate is an
+``ICGx3_ASAP7_75t_R`` with a 41 ps delay, and its three buffers and the balance buffers below it are
+LVT. Nine scan steps into ``beat_data`` and five input paths from ``calo_data`` miss there.
+
+Run E7 read the ECO database of X1b in OpenROAD sessions of its own (scripts not kept) and found
+two faults of the ECO stage:
+
+- A path's points begin at the launching register's output, so the hold rounds never offered the
+  launching register as a candidate. The pending list had taken this for "no threshold swap fits a
+  step whose only cell is the flop". Moving ``write_data[149]`` from LVT to RVT alone takes its
+  step from -9.77 to -1.03 ps, with 707 ps of setup left through that register at SS.
+- The stage timed hold with both corners loaded and read the constraints before the parasitics.
+  The port budgets then count from another clock arrival than sign-off's, so the input path from
+  ``calo_data[142]`` read -6.35 ps, against -12.06 ps with FF alone. With FF alone and the
+  parasitics read first, as sign-off does, the same path reads -10.89 ps (-8.7 ps in W3, where its
+  input buffer was already RVT).
+
+Commit 83411c5 moves hold out of ``flow/eco.tcl`` into two steps. ``flow/eco_hold.tcl`` loads FF
+alone, reads the routed parasitics and then the constraints, and repairs every endpoint under 2 ps.
+Its candidates are the path's data cells, launching register first, to a slower flavour, then the
+cells of the capturing clock's own branch, leaf first, to a faster flavour, and last the launching
+branch's own cells to a slower one. A clock cell is kept only if hold to or from every register
+below it keeps its margin. ``flow/eco_hold_setup.tcl`` then loads SS alone and keeps a hold swap
+only if setup through it, or to and from the registers below a clock cell, keeps 2 ps and no pin
+that it drives exceeds 304 ps.
+
+Run E8 ran the new ECO steps on X1's routed database, with the same 112 setup swaps and 2 slew
+swaps as E6::
+
+   Hold round 1: 18 endpoints under 2.0 ps, 18 cells swapped, worst -10.89 ps
+   Hold round 2: 7 endpoints under 2.0 ps, 3 cells swapped, worst -8.69 ps
+   Hold round 3: 2 endpoints under 2.0 ps, 2 cells swapped, worst -5.57 ps
+   Hold round 4: 1 endpoints under 2.0 ps, 1 cells swapped, worst -4.23 ps
+   Hold round 5: 1 endpoints under 2.0 ps, 1 cells swapped, worst 1.70 ps
+   hold_swaps_chosen 24
+   hold_swaps_kept 24
+   setup_before_hold_swaps 9.81
+   setup_after_hold_swaps 9.81
+   slew_pins_over_304_ps 0
+
+The 24 swaps are 12 launching registers and 5 input buffers to RVT, and the gate, the three
+buffers and three balance buffers of the late branch to SLVT (the gate went to LVT in round 4 and to
+SLVT in round 5).
+
+Run W5 ran the finish stage and the GDS on E8, then ``signoff run --only
+slack,clocks,electrical,routing,drc,lvs,crossings`` on 6 threads::
+
+   PASS  crossings    7 of 7 items passed, 154 s
+   PASS  lvs          7 of 7 items passed, 337 s
+   PASS  electrical   13 of 13 items passed, 406 s
+   FAIL  slack        33 of 37 items passed, 408 s
+         fail pending/hold/func/FF: nothing fails under the pending row gms:slack:hold/func/FF: remove the row
+   PASS  routing      6 of 6 items passed, 1050 s
+   PASS  drc          3 of 3 items passed, 1564 s
+   PASS  clocks       16 of 16 items passed, 2554 s
+   figures: wire_length_um=4.1687e+05 period_ns=0.998 setup_slack_ns=0.009812 hold_slack_ns=0.002167
+
+The only failures were the four hold rows of the pending list, which W5 found stale, and which
+commit c3515de removes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - W3 (ECO of 0f9a0cc)
+     - W5 (ECO of 83411c5)
+   * - Hold at FF, worst
+     - -9.77 ps, 12 endpoints
+     - +2.17 ps
+   * - Hold at TT, worst
+     - -2.23 ps, 1 endpoint
+     - +8.6 ps
+   * - Setup at SS, worst
+     - +9.81 ps
+     - +9.81 ps
+   * - Port registers of ``clk`` against the mean arrival at SS
+     - 27.0 ps
+     - 17.3 ps
+   * - Hold swaps
+     - 3
+     - 24
+   * - Routing, DRC, LVS
+     - failed (patches lost)
+     - pass
+
+The shift mode gives the same hold figures as the functional one. W5 did not run the other checks,
+which the swaps do not touch, nor the project checks and views. Two things remain unchecked by the
+flow itself: the hold step reads FF in the functional mode only, so TT and the shift mode are left to
+sign-off, and its log carries a few ``STA-0101`` warnings (object 'NULL' not found) while it walks
+the clock branch below a buffer whose name holds a slash. A debug session listed the nine registers
+that the walk returns below ``clkbuf_0_u_calo_write/port_clk_clone17``, but the warnings were not
+traced further.
