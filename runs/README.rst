@@ -270,6 +270,17 @@ mode does; the flow figures leave it free. Area is standard cells and macros as 
      - 
      - 
      - trunk_rule.rst
+   * - T3, T3b
+     - 83411c5, trial copies of the tree and global-route scripts
+     - tree ending at the split gates on X1's placement, then global route with the structural
+       trunk as clock nets; T3's repair stopped
+     - +4.0 (T3b, global routes)
+     - 
+     - -2.2 at FF (T3b)
+     - 0 in both
+     - 
+     - 10,877 (T3b)
+     - trunk_rule.rst
    * - V1
      - 37125da
      - views of F1 and ``check-views``, ``check-views-bad``: every part passes, 5,726 port slacks within 0.001 ps of flat timing, all four bad inputs fail

@@ -159,3 +159,79 @@ would take those out as well. The routing stage must then stop its routing clock
 below the trunk (``trunk_ends`` in ``flow/trunk.tcl``) on both clock ports, in place of the taps.
 These changes were not run through the clock tree stage, and the skew and hold cost of gates
 without their own trees is not known.
+
+Tree ending at the gates (T3, T3b)
+----------------------------------
+
+T3 ran the tree stage and the global-route stage on X1's placement with the gate outputs left out
+of the nets given to the tree builder, so that every split gate drives its registers directly, and
+with the global-route stage's routing clock stopped at the cells below the structural trunk on
+both clock ports, the double spacing on every trunk net. T3b is T3 with one more change: a gated
+cluster's balance chain goes in front of its gate's clock pin, as an SRAM's already does, so that no
+chain lies between a gate and its registers. The scripts were copies of ``flow/cts.tcl`` and
+``flow/grt.tcl`` and are not part of the flow. Both ran side by side on 3 threads each. T3's repair
+after global route was stopped, and detailed routing was not run in either.
+
+Without the trees below the gates, the clusters arrive 227.6 to 339.4 ps apart at SS, so the
+balance step adds two chain buffers for each cluster. T3 puts the chains between gate and
+registers, which makes 736 gate outputs trunk nets again. T3b puts them above the gates, where they
+are trunk by definition and also pull each tap's leaf net in::
+
+   T3:  Balance buffers: 1792      trunk_nets 1205   [INFO GRT-0019] Found 1205 clock nets.
+   T3:  [INFO GRT-0303] Global routing runtime = 00:53:53     10 nets with GRT-0273
+   T3b: Balance buffers: 1721      trunk_nets 1132   [INFO GRT-0019] Found 1132 clock nets.
+   T3b: [INFO GRT-0303] Global routing runtime = 00:18:00      2 nets with GRT-0273
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - X1
+     - T3
+     - T3b
+   * - Structural trunk nets, leaf clusters
+     - 2,133, 1,656
+     - 1,205, 870
+     - 1,132, 870
+   * - Balance buffers
+     - 1,928
+     - 1,792
+     - 1,721
+   * - Hold buffers after the tree, after global-route repair
+     - 4,028, 3,590
+     - 3,848, not reached
+     - 3,769, 2,802
+   * - Setup at SS and hold at FF after the tree, ps
+     - +17.3, -0.2
+     - +29.5, -0.1
+     - +30.0, 0.0
+   * - Core skew at SS and FF (``scripts/clock_skew.tcl``), ps
+     - 37.1, 26.0
+     - 36.6, 27.7
+     - 32.6, 30.8
+   * - Worst clock pin slew at SS, ps
+     - 103.9
+     - 175.7
+     - 175.7
+   * - Double spacing dropped by the global router
+     - none (H-tree only)
+     - 10 nets
+     - 2 nets
+   * - Trunk nets with guides below M6 away from pins
+     - 
+     - not counted
+     - 1
+   * - Setup at SS, hold at FF after global-route repair, ps
+     - +8.1, +6.6
+     - not reached
+     - +4.0, -2.2
+
+The skew figures are those of ``scripts/clock_skew.tcl`` on each ``4_cts``, placement parasitics,
+one corner a session. Every clock pin stays under 320 ps, though one ``ICGx3`` now drives up to 16
+registers. The trunk shrinks by half but is still four times T2b's, and the global router still
+breaks the spacing rule where chain buffers stacked at one spot climb to M6 together.
+
+This is the third attempt at the trunk rule, after T2 and T2b, and the rule stays open. To reach
+T2b's trunk the clusters must be balanced without chain buffers above them, by the placement and
+sizing of the tap trees' last level, and the routing stage must take the same routing clock and
+spacing rule as T3's global-route stage.
