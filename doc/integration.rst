@@ -6,12 +6,9 @@ macro, with no channel around it, and connect the chip's nets to its pins. The c
 and the chip's own nets on every fourth M6 and M7 track cross the block. This note gives what the
 chip needs beyond the interface document.
 
-Every figure below names the run that made it. The release run X1 built the block from a clean
-checkout and wrote the views of its ``6_final`` (``make signoff``). The block is not signed off
-(see the README). The database of X1 lacks the detailed router's patches, which the ECO stage lost
-when it wrote its database after extraction, so the GDS of X1 breaks routing and DRC rules that the
-router had met. The pins, obstructions and timing of the views do not depend on the patches. Earlier
-figures come from run V1, the views of F1.
+Every figure below names the run that made it. The release run X2 built the block from a clean
+checkout and wrote the views of its ``6_final`` (``make signoff``). Earlier figures come from run V1,
+the views of F1, and from the release run X1, whose layout X2 repeats wire for wire.
 
 Views
 -----
@@ -156,10 +153,10 @@ Rule report
 -----------
 
 The rule report (``make rule-report``, written by ``scripts/check_rules.tcl``) is part of the
-hand-off. On the release run X1 it found no shape on or too near a reserved track (rule a) and
-every padded cell with its free sites (rule c), but rule b broken 10,529 times: the clock trunk,
+hand-off. On the release run X2 it found no shape on or too near a reserved track (rule a) and
+every padded cell with its free sites (rule c), but rule b broken 10,261 times: the clock trunk,
 2,133 nets down to 1,656 leaf clusters, runs below M6 under the split clock gates. An excerpt is in
-``runs/release/rule_report_excerpt.txt``. Your nets on the reserved tracks are therefore clear of
+``runs/release/x2_rule_report_excerpt.txt``. Your nets on the reserved tracks are therefore clear of
 the block's shapes, while the block's trunk is not yet confined to M6 and M7.
 
 Clock arrival and port timing
@@ -169,9 +166,9 @@ Every port budget of the specification counts from the mean arrival of the clock
 registers, not from the clock pin. Your tree must therefore deliver ``clk`` to the block's pin
 early by the block's own insertion delay, so that the block's registers see the clock with yours.
 The tables of this section were written by ``scripts/port_timing.py`` from the timing models of
-the release run X1.
+the release run X2.
 
-.. list-table:: Clock arrival, run X1
+.. list-table:: Clock arrival, run X2
    :header-rows: 1
 
    * - Clock
@@ -181,11 +178,11 @@ the release run X1.
    * - ``clk``
      - SS
      - 315.5
-     - 287.0 to 351.3
+     - 286.9 to 348.7
    * - ``clk``
      - FF
      - 189.6
-     - 170.4 to 214.7
+     - 170.4 to 207.4
    * - ``hclk``
      - SS
      - 101.1
@@ -198,7 +195,7 @@ the release run X1.
 The range is the models' clock tree path (``min_clock_tree_path`` and ``max_clock_tree_path``) for
 the rising edge.
 
-The tables below give the timing at the pins of the X1 models, counted from the mean arrival of the
+The tables below give the timing at the pins of the X2 models, counted from the mean arrival of the
 clock edge. For an input, the data must reach the pin the setup time before the capturing edge and
 stay the hold time after it (a negative hold time lets it change that much before the edge). For an
 output, the pin changes between the earliest and the latest time after the launching edge, with
@@ -206,7 +203,7 @@ output, the pin changes between the earliest and the latest time after the launc
 You add your uncertainty, and compare with the budget, which is the time that your side of the path
 may take.
 
-.. list-table:: Inputs, run X1
+.. list-table:: Inputs, run X2
    :header-rows: 1
 
    * - Interface
@@ -227,9 +224,9 @@ may take.
      - ``clk``
      - 500
      - 387.0
-     - -71.2
-     - 245.1
-     - -22.6
+     - -76.1
+     - 245.2
+     - -34.3
    * - ``ro_in``
      - ``clk``
      - 350
@@ -259,7 +256,7 @@ may take.
      - 58.4
      - -37.9
 
-.. list-table:: Outputs, run X1
+.. list-table:: Outputs, run X2
    :header-rows: 1
 
    * - Interface
@@ -300,7 +297,7 @@ may take.
 
 For example, a calorimeter input that arrives 500 ps after the edge leaves 998 - 30 - 500 - 387.0
 = 81.0 ps of setup margin at SS. A muon input at its 400 ps budget leaves 998 - 30 - 400 - 388.2 =
-179.8 ps. Every input holds for at least 22.6 ps less than the edge at FF, more than the 8 ps hold
+179.8 ps. Every input holds for at least 24.1 ps less than the edge at FF, more than the 8 ps hold
 uncertainty.
 
 ``rst_n`` is asynchronous and enters a two-stage synchronizer. The models give it a setup time
@@ -368,7 +365,7 @@ x 7.140 um (left edges). Inside the block they join M8 straps, M5 straps and the
 Static IR drop is shared between the block and the chip, because the drop of your grid to the M9
 pins adds to the block's own. The block's share is 2.5% of the supply on each rail (15.8 mV at
 0.63 V), measured from its M9 pins at the workload's power. If you sign off the chip at 5%, your
-grid has the other 2.5% to the pins. Sign-off of the release run (W3) measured the block's static
+grid has the other 2.5% to the pins. Sign-off of the release run (W6) measured the block's static
 drop at 1.66% on ``VDD`` (11.6 mV) and 1.52% on ``VSS`` (10.6 mV) at 32.4 mW, with each rail fed
 over its 15 M9 pins. These figures are estimates, since they rest on the stated power of the SRAMs
 (4 mW a bank and 1.5 mW a table) and on their typical-only models.
@@ -419,7 +416,7 @@ Every scan flop has only an inverted output, so a chain inverts the data once fo
 chain of odd length delivers the complement. Chain 15 starts with the ``hclk`` flops and continues
 into ``clk`` flops behind the lockup latch ``scan_lockup_15``, clocked by ``hclk``. You must
 therefore pulse ``clk`` and ``hclk`` with one waveform, in phase, during shift, as ``gms_shift.sdc``
-states. The chains are those of placement P8 in the release run X1, the same as P7's.
+states. The chains are those of the release run X2's placement, the same as those of P7 and of X1.
 
 Resets
 ------

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run below was made with the flow and RTL of the commit named, on 8 threads. ``signoff.csv``
-holds the figures of run W1, written by ``signoff run --record``. WNS and TNS are
+holds the figures of run W6, written by ``signoff run --record``. WNS and TNS are
 setup at the SS corner with 5% OCV, 10% on the SRAMs and 30 ps uncertainty, estimated from placement
 until the tree is built. The functional figures hold ``scan_en`` at 0, as sign-off's functional
 mode does; the flow figures leave it free. Area is standard cells and macros as the placer reports it.
@@ -464,6 +464,47 @@ mode does; the flow figures leave it free. Area is standard cells and macros as 
      - routing, DRC and LVS pass
      - 
      - backend.rst
+   * - X2
+     - 83411c5, sign-off step at 279cb06
+     - ``make signoff`` from a clean checkout and an empty build; flow stages repeat X1, ECO
+       repeats E8
+     - +9.81 (extracted, after the ECO)
+     - 0
+     - +1.70 at FF (ECO)
+     - 0
+     - 0
+     - 11,676
+     - release_1_1.rst
+   * - W6
+     - 279cb06
+     - whole ``signoff run --record`` inside X2: ``SIGNOFF PASS``
+     - +9.81
+     - 
+     - +2.17 at FF, +8.6 at TT
+     - 
+     - routing, DRC, LVS pass
+     - 
+     - release_1_1.rst
+   * - W7
+     - 279cb06
+     - ``signoff run --release`` on X2's build: ``SIGNOFF PASS``
+     - +9.81
+     - 
+     - +2.17 at FF
+     - 
+     - pass
+     - 
+     - release_1_1.rst
+   * - W8
+     - 279cb06
+     - ``signoff run --only lock`` in the working checkout
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release_1_1.rst
    * - P1
      - 9042416
      - ``signoff run --only structure,crossings,slack,electrical,power,ir`` on ``6_final``

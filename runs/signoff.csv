@@ -9,10 +9,10 @@ gms,die_area_um2,18695.8
 gms,die_aspect,1.4
 gms,excepted_endpoints,240
 gms,exceptions,12
-gms,hold_slack_ns,-0.009773
+gms,hold_slack_ns,0.002167
 gms,max_delays_ns,0.998
 gms,period_ns,0.998
-gms,power_mw,32.367
+gms,power_mw,32.3692
 gms,setup_slack_ns,0.009812
 gms,synth_cells,64227
 gms,timed_endpoints,44673
