@@ -144,7 +144,7 @@ Only R0 was checked. Route over the block on the reserved tracks only, at minimu
 reserved track lies two pitches from the block's clock trunk, which runs on the middle track of
 each group of three.
 
-In the release run X1 the view check found every M6 and M7 shape of the layout (23,799 and 9,721,
+In the release run X2 the view check found every M6 and M7 shape of the layout (23,601 and 9,568,
 all 0.032 um wide) inside the obstructions, and the router's checker found no marker on a
 minimum-width wire laid on each of the 1,084 reserved tracks across the placed abstract, while one
 wire on a free track of each layer shorted against the obstruction.
@@ -336,7 +336,7 @@ from ``gms.v`` and the SPEF.
 
 ``make check-views`` times the models in a wrapper with the netlist's ports and compares every port's
 setup and hold slack, rise and fall, with flat timing of ``gms.v`` on the same corner's SPEF, under
-the same constraints. In runs V1 and X1 the 5,726 slacks agreed within 0.001 ps at both corners. The check
+the same constraints. In runs V1, X1 and X2 the 5,726 slacks agreed within 0.001 ps at both corners. The check
 allows 1 ps. Both sides are timed by one engine on the same parasitics, so they can part only where
 the model's tables are interpolated, and 1 ps is an eighth of the 8 ps hold uncertainty. The model
 faults met while the views were made are far larger: in run V1 a model written with the 5 fF load
