@@ -157,7 +157,7 @@ proc repair_rounds {delay scene margin order check_delay check_scene check_margi
 # Repair setup at SS
 # Each setup swap keeps hold at FF through its cell. Hold itself is repaired afterwards by
 # flow/eco_hold.tcl, in a session with the fast corner alone, as sign-off times it: with both
-# corners loaded, the port budgets' reference register gets another clock arrival (run H1:
+# corners loaded, the port budgets' reference register gets another clock arrival (run E7:
 # -6.35 ps here against -12.06 ps with FF alone on one input path).
 set setup_margin 2.0
 set hold_margin 1.0

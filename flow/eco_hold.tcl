@@ -116,8 +116,8 @@ for {set round 1} {$round <= 20} {incr round} {
     set failing {}
     foreach path $paths {
         set endpoint [get_property $path endpoint]
-        set capture_pin [register_clock_pin $endpoint]
-        set launch_pin [register_clock_pin [get_property $path startpoint]]
+        set capture_pin [capture_clock_pin $path]
+        set launch_pin [launch_clock_pin $path]
         set capture_chain {}
         set launch_chain {}
         if {$capture_pin ne ""} {

@@ -142,17 +142,34 @@ proc clock_input {cell} {
     }
     error "ECO: clock tree cell [get_full_name $cell] has no pin $name"
 }
+# The net on a pin, or "" where the pin is open
+# The timer returns NULL for an open pin, so the database decides whether the pin is open. A
+# connection that the timer cannot follow stops the step, since the branch behind it would be lost.
+proc pin_net {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ni {{} NULL}} {
+        return $net
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] ne "NULL"} {
+        error "ECO: the timer finds no net on [get_full_name $pin]"
+    }
+    return ""
+}
 proc clock_path_cells {clock_pin} {
     set chain {}
     set pin $clock_pin
     while {1} {
-        set net [get_nets -quiet -of_objects $pin]
-        if {![llength $net]} {
-            break
+        set net [pin_net $pin]
+        if {$net eq ""} {
+            error "ECO: clock pin [get_full_name $pin] is open"
         }
         set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
         if {![llength $drivers]} {
-            break
+            if {[llength [get_ports -quiet -of_objects $net]]} {
+                break
+            }
+            error "ECO: clock net [get_full_name $net] above [get_full_name $clock_pin] has no driver"
         }
         set cell [get_cells -of_objects [lindex $drivers 0]]
         if {![clock_tree_cell $cell]} {
@@ -170,7 +187,12 @@ proc clock_sinks {cell} {
         set current [lindex $queue 0]
         set queue [lrange $queue 1 end]
         foreach output [get_pins -of_objects $current -filter "direction == output"] {
-            foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            # Skip the open outputs of the dummy loads that balance the tree
+            set net [pin_net $output]
+            if {$net eq ""} {
+                continue
+            }
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
                 if {[llength [get_ports -quiet [get_full_name $load]]]} {
                     continue
                 }
@@ -189,16 +211,36 @@ proc clock_sinks {cell} {
 proc sink_cells {sinks} {
     return [get_cells -of_objects $sinks]
 }
-proc register_clock_pin {pin} {
-    if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+
+# Clock pins that capture and launch a path, or "" at a port
+# The timer's own arcs name them, because the register file macros have two clock pins.
+proc capture_clock_pin {path} {
+    set endpoint [get_property $path endpoint]
+    if {[llength [get_ports -quiet [get_full_name $endpoint]]]} {
         return ""
     }
-    foreach candidate [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
-        if {[get_property $candidate lib_pin_name] in {CLK clk}} {
-            return $candidate
+    set pin [get_property $path endpoint_clock_pin]
+    if {$pin in {{} NULL}} {
+        error "ECO: no clock pin captures [get_full_name $endpoint]"
+    }
+    return $pin
+}
+proc launch_clock_pin {path} {
+    set startpoint [get_property $path startpoint]
+    if {[llength [get_ports -quiet [get_full_name $startpoint]]]} {
+        return ""
+    }
+    set pins {}
+    foreach edge [get_timing_edges -to $startpoint] {
+        set from [get_property $edge from_pin]
+        if {[get_property $from is_register_clock] && [get_full_name $from] ni [lmap pin $pins {get_full_name $pin}]} {
+            lappend pins $from
         }
     }
-    return ""
+    if {[llength $pins] != 1} {
+        error "ECO: [llength $pins] clock pins launch [get_full_name $startpoint]"
+    }
+    return [lindex $pins 0]
 }
 
 # Pins over the slew limit that the session set

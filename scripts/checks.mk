@@ -19,12 +19,12 @@ CHECK_OPENROAD = PROJECT_DIR=$(CURDIR) BUILD_DIR=$(CURDIR)/$(CHECKS) FLOW_HOME=$
 
 .PHONY: checks checks-bad scan-shift scan-shift-bad clock-skew clock-skew-bad slvt-share slvt-share-bad \
 	utilization utilization-bad rule-report rule-report-bad reset-xcheck reset-xcheck-bad \
-	shift-crossing shift-crossing-bad
+	shift-crossing shift-crossing-bad eco-trace-bad
 
 checks: scan-shift clock-skew slvt-share utilization rule-report reset-xcheck shift-crossing
 
 checks-bad: scan-shift-bad clock-skew-bad slvt-share-bad utilization-bad rule-report-bad reset-xcheck-bad \
-	shift-crossing-bad
+	shift-crossing-bad eco-trace-bad
 
 # Scan shift through every chain of the netlist
 scan-shift: $(CHECK_DB) $(SCAN_CHAINS)
@@ -167,3 +167,10 @@ shift-crossing-bad: $(CHECK_DB) $(SCAN_CHAINS) $(SHIFT_SDC)
 	grep -q "^FAIL shift_crossing SS" $(CHECK_LOGS)/shift_crossing_bad_asynchronous.log
 	grep -q "core flop hold: no constrained min path" $(CHECK_LOGS)/shift_crossing_bad_asynchronous.log
 	@echo "shift-crossing-bad: the check failed on the bypassed latch and on the asynchronous bounds, as it must"
+
+# The ECO's clock walk must stop at an open clock pin
+eco-trace-bad: $(BUILD)/5_route.odb
+	mkdir -p $(CHECK_LOGS)
+	set -o pipefail; PROJECT_DIR=$(CURDIR) BUILD_DIR=$(CURDIR)/$(BUILD) FLOW_HOME=$(FLOW_HOME) \
+		$(OPENROAD) -exit -no_init -threads $(CHECK_THREADS) tests/cases/eco_clock_trace_bad.tcl 2>&1 \
+		| tee $(CHECK_LOGS)/eco_clock_trace_bad.log
