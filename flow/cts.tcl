@@ -7,60 +7,95 @@ source [file dirname [info script]]/setup_rules.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-proc dbu {microns} {
-    return [expr {round($microns * 1000)}]
-}
-proc microns {value} {
-    return [expr {$value / 1000.0}]
-}
 
 # Routing layers and cells
-# Clock nets that drive only buffers form the trunk and take M6 and M7. Leaf nets take
-# the signal layers.
+# The H-tree takes M6 and M7. The nets below its leaves take the signal layers, so every clock
+# wire is estimated as a signal wire: the leaf nets decide the balance, and the H-tree's wires
+# are equal.
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
-set_wire_rc -clock -layer M5
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set_wire_rc -clock -resistance 5.04e-2 -capacitance 1.856e-1
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set trunk_master BUFx12f_ASAP7_75t_L
+set core [$block getCoreArea]
 
-# Take the SRAM clock pins off their gates
-# The tree builder would balance each SRAM on a macro tree of its own, well before the
-# registers. Each pin goes back onto its gate's output once the register tree is built.
-set sram_clocks {}
+# Add and place one clock cell
+# The cell is centred on its point and moved sideways out of any macro and its halo.
+set macro_boxes {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
-            lappend sram_clocks $iterm $net
-            $iterm disconnect
-        }
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - 2000}] [expr {[$box yMin] - 1000}] \
+            [expr {[$box xMax] + 2000}] [expr {[$box yMax] + 1000}]]
     }
 }
-puts "SRAM clock pins disconnected: [expr {[llength $sram_clocks] / 2}]"
-
-# Strengthen the clock gates
-# Each gate drives up to 16 registers or the root of a small tree, too many for ICGx1.
-foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[regexp {^ICGx1_ASAP7_75t_(\w+)$} $name -> vt]} {
-        $inst swapMaster [$db findMaster ICGx3_ASAP7_75t_$vt]
+proc place_cell {inst x y} {
+    global macro_boxes core
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set x [expr {$x - $x0 < $x1 - $x ? $x0 : $x1}]
+        }
     }
+    set site 54
+    set row 270
+    set width [[$inst getMaster] getWidth]
+    set x [expr {min(max($x, [$core xMin] + $width), [$core xMax] - $width)}]
+    set y [expr {min(max($y, [$core yMin] + $row), [$core yMax] - $row)}]
+    set left [expr {[$core xMin] + round(($x - $width / 2 - [$core xMin]) / double($site)) * $site}]
+    set bottom [expr {[$core yMin] + round(($y - $row / 2 - [$core yMin]) / double($row)) * $row}]
+    $inst setLocation $left $bottom
+    $inst setPlacementStatus PLACED
+}
+proc add_cell {name master_name x y} {
+    global block db
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    place_cell $inst $x $y
+    return $inst
+}
+proc add_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+proc centre_of {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+proc sized {sizes steps count suffix} {
+    set index 0
+    foreach step $steps {
+        if {$count > $step} {
+            incr index
+        }
+    }
+    return [lindex $sizes [expr {min($index, [llength $sizes] - 1)}]]_ASAP7_75t_$suffix
+}
+proc clock_loads {net} {
+    return [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" ? $iterm : [continue]}
+    }]
 }
 
 # Split the clock gates
-# A gate of a large register bank would sit above a subtree two or three buffers deep, that
-# much earlier than its registers, and its enable would lose that time. Each gate is cloned
-# for every group of at most 16 of its registers and placed among them, so that all gates
-# sit at the leaf level of the tree. The clones share the enable and the test enable.
+# Each gate is cloned for every group of at most 16 of its registers, and every gate is placed at
+# the centre of the clock pins it drives, so that it drives them directly as a leaf driver. The
+# clones share the enable and the test enable. An SRAM clock pin (25 fF) counts as 40 register
+# clock pins when the gate is sized.
 proc split_by_location {iterms size} {
     if {[llength $iterms] <= $size} {
         return [list $iterms]
     }
     set points {}
     foreach iterm $iterms {
-        set box [[$iterm getInst] getBBox]
+        set box [$iterm getBBox]
         lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
     }
     set xs [lmap point $points {lindex $point 0}]
@@ -71,36 +106,29 @@ proc split_by_location {iterms size} {
     return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
         [split_by_location [lrange $sorted $half end] $size]]
 }
-set gate_group_size 16
+set group_size 16
+set sram_clock_load 40
 set clones 0
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+    if {![regexp {^ICGx\d+_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt]} {
         continue
     }
     set gated_net [[$inst findITerm GCLK] getNet]
     if {$gated_net eq "NULL"} {
         continue
     }
-    set sinks [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $sinks] <= $gate_group_size} {
-        continue
-    }
-    set groups [split_by_location $sinks $gate_group_size]
     set index 0
-    foreach group $groups {
-        set x 0
-        set y 0
+    foreach group [split_by_location [clock_loads $gated_net] $group_size] {
+        set load 0
         foreach iterm $group {
-            set box [[$iterm getInst] getBBox]
-            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr load [expr {[[[$iterm getInst] getMaster] isBlock] ? $sram_clock_load : 1}]
         }
-        set x [expr {$x / [llength $group]}]
-        set y [expr {$y / [llength $group]}]
+        set master [sized $gate_sizes {2 5 10 14} $load $vt]
         if {$index == 0} {
             set gate $inst
+            $gate swapMaster [$db findMaster $master]
         } else {
-            set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone$index]
+            set gate [odb::dbInst_create $block [$db findMaster $master] [$inst getName]_clone$index]
             foreach pin {CLK ENA SE} {
                 [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
             }
@@ -113,189 +141,241 @@ foreach inst [$block getInsts] {
             }
             incr clones
         }
-        $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y - 135}]
-        $gate setPlacementStatus PLACED
+        place_cell $gate {*}[centre_of $group]
         incr index
     }
 }
 puts "Clock gates cloned: $clones"
 
-# Collect the sinks of the core clock
-set clock_port [$block findBTerm clk]
-set clock_net [$clock_port getNet]
-set clock_sinks {}
-foreach iterm [$clock_net getITerms] {
-    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        lappend clock_sinks $iterm
-    }
-}
-puts "Core clock sinks: [llength $clock_sinks]"
-
-# Add and place one trunk buffer
-# Each buffer is centred on its point, moved sideways out of any macro and its halo.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macro_boxes [list [expr {[$box xMin] - 2000}] [expr {[$box yMin] - 1000}] \
-            [expr {[$box xMax] + 2000}] [expr {[$box yMax] + 1000}]]
-    }
-}
-proc add_buffer {name master_name x y} {
-    global block db macro_boxes
-    foreach box $macro_boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-            set x [expr {$x - $x0 < $x1 - $x ? $x0 : $x1}]
-        }
-    }
-    set master [$db findMaster $master_name]
-    set inst [odb::dbInst_create $block $master $name]
-    set site 54
-    set row 270
-    set core [$block getCoreArea]
-    set left [expr {[$core xMin] + round(($x - [$master getWidth] / 2 - [$core xMin]) / double($site)) * $site}]
-    set bottom [expr {[$core yMin] + round(($y - $row / 2 - [$core yMin]) / double($row)) * $row}]
-    $inst setLocation $left $bottom
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-proc add_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $net setSigType CLOCK
-    return $net
-}
-
-# Feed the die centre from the clock pin
-# A buffer beside the south pin drives the wire up to the root buffer at the centre.
-set trunk_master BUFx12f_ASAP7_75t_L
-set core [$block getCoreArea]
-set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
-foreach iterm $clock_sinks {
-    $iterm disconnect
-}
-set feed [add_buffer clk_feed $trunk_master $pin_x [expr {[$core yMin] + 405}]]
-[$feed findITerm A] connect $clock_net
-set feed_net [add_net clk_feed_out]
-[$feed findITerm Y] connect $feed_net
-set root [add_buffer clk_htree_0_0 $trunk_master $centre_x $centre_y]
-[$root findITerm A] connect $feed_net
-
-# Build the H-tree
-# Every level halves each region across its longer side and puts a buffer at the centre
-# of each half, so that every tap lies the same wire length from the root.
-set trunk_levels 4
-set nodes [list [list $root [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
-for {set level 1} {$level <= $trunk_levels} {incr level} {
-    set children {}
-    set index 0
-    foreach node $nodes {
-        lassign $node parent x0 y0 x1 y1
-        set net [add_net [$parent getName]_out]
-        [$parent findITerm Y] connect $net
-        if {$x1 - $x0 >= $y1 - $y0} {
-            set xm [expr {($x0 + $x1) / 2}]
-            set halves [list [list $x0 $y0 $xm $y1] [list $xm $y0 $x1 $y1]]
+# Give the ungated registers leaf buffers
+# Registers on a clock port are grouped by location, at most 16 to a group, and each group gets
+# a buffer at its centre. The gates and these buffers are the leaf drivers.
+set leaf_drivers {}
+foreach port {clk hclk} {
+    set port_net [[$block findBTerm $port] getNet]
+    set ungated {}
+    foreach iterm [clock_loads $port_net] {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            dict lappend leaf_drivers $port $iterm
         } else {
-            set ym [expr {($y0 + $y1) / 2}]
-            set halves [list [list $x0 $y0 $x1 $ym] [list $x0 $ym $x1 $y1]]
-        }
-        foreach half $halves {
-            lassign $half hx0 hy0 hx1 hy1
-            set child [add_buffer clk_htree_${level}_$index $trunk_master \
-                [expr {($hx0 + $hx1) / 2}] [expr {($hy0 + $hy1) / 2}]]
-            [$child findITerm A] connect $net
-            lappend children [list $child {*}$half]
-            incr index
+            lappend ungated $iterm
         }
     }
-    set nodes $children
+    set index 0
+    foreach group [split_by_location $ungated $group_size] {
+        set buffer [add_cell ${port}_leaf_$index [sized $buffer_sizes {8} [llength $group] L] {*}[centre_of $group]]
+        set net [add_net ${port}_leaf_${index}_out]
+        [$buffer findITerm Y] connect $net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        dict lappend leaf_drivers $port [$buffer findITerm A]
+        incr index
+    }
+    foreach iterm [dict get $leaf_drivers $port] {
+        $iterm disconnect
+    }
+    puts "Leaf drivers on $port: [llength [dict get $leaf_drivers $port]], $index of them buffers"
 }
 
-# Hang every sink on the tap of its region
-set tap_sinks {}
-foreach iterm $clock_sinks {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+# Build an H-tree
+# A buffer beside the port drives the wire to the root at the centre of the area. Every level
+# halves each region across its longer side, and the levels a multiple of the step above the
+# leaves put a buffer at the centre of each region, so that every leaf lies the same wire length
+# from the root. Each leaf drives the leaf drivers of its region directly, and leaves without
+# any are removed.
+proc build_htree {port area levels step drivers} {
+    global block core trunk_master buffer_sizes leaf_buffers
+    set port_net [[$block findBTerm $port] getNet]
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set feed [add_cell ${port}_feed $trunk_master [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+        [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    [$feed findITerm A] connect $port_net
+    set feed_net [add_net ${port}_feed_out]
+    [$feed findITerm Y] connect $feed_net
+    lassign $area x0 y0 x1 y1
+    set root [add_cell ${port}_htree_0_0 $trunk_master [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    [$root findITerm A] connect $feed_net
+    set nodes [list [list $root {*}$area]]
+    set root_net [add_net [$root getName]_out]
+    [$root findITerm Y] connect $root_net
+    for {set level 1} {$level <= $levels} {incr level} {
+        set buffered [expr {($levels - $level) % $step == 0}]
+        set children {}
+        set index 0
+        foreach node $nodes {
+            lassign $node parent x0 y0 x1 y1
+            if {$x1 - $x0 >= $y1 - $y0} {
+                set middle [expr {($x0 + $x1) / 2}]
+                set halves [list [list $x0 $y0 $middle $y1] [list $middle $y0 $x1 $y1]]
+            } else {
+                set middle [expr {($y0 + $y1) / 2}]
+                set halves [list [list $x0 $y0 $x1 $middle] [list $x0 $middle $x1 $y1]]
+            }
+            foreach half $halves {
+                lassign $half hx0 hy0 hx1 hy1
+                if {$buffered} {
+                    set child [add_cell ${port}_htree_${level}_$index $trunk_master \
+                        [expr {($hx0 + $hx1) / 2}] [expr {($hy0 + $hy1) / 2}]]
+                    [$child findITerm A] connect [[$parent findITerm Y] getNet]
+                    if {$level < $levels} {
+                        [$child findITerm Y] connect [add_net [$child getName]_out]
+                    }
+                } else {
+                    set child $parent
+                }
+                lappend children [list $child {*}$half]
+                incr index
+            }
+        }
+        set nodes $children
+    }
+
+    # Hang each leaf driver on the leaf of its region
+    set loads {}
+    foreach iterm $drivers {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        set best ""
+        foreach node $nodes {
+            lassign $node leaf nx0 ny0 nx1 ny1
+            set distance [expr {max($nx0 - $x, $x - $nx1, 0) + max($ny0 - $y, $y - $ny1, 0)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set nearest $leaf
+            }
+        }
+        dict lappend loads $nearest $iterm
+    }
+
+    # Move the loads of nearly empty leaves to the nearest full one
+    # A leaf with one or two loads is early even at the smallest size.
+    set centres {}
     foreach node $nodes {
-        lassign $node tap x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-            dict lappend tap_sinks [$tap getName] $iterm
-            break
+        lassign $node leaf nx0 ny0 nx1 ny1
+        dict set centres $leaf [list [expr {($nx0 + $nx1) / 2}] [expr {($ny0 + $ny1) / 2}]]
+    }
+    set full [dict filter $loads script {leaf iterms} {expr {[llength $iterms] >= 3}}]
+    if {[dict size $full]} {
+        dict for {leaf iterms} $loads {
+            if {[dict exists $full $leaf]} {
+                continue
+            }
+            lassign [dict get $centres $leaf] x y
+            set nearest ""
+            set best ""
+            dict for {other unused} $full {
+                lassign [dict get $centres $other] ox oy
+                set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set nearest $other
+                }
+            }
+            dict lappend full $nearest {*}$iterms
         }
+        set loads $full
     }
-}
-set tap_nets {}
-foreach node $nodes {
-    set tap [lindex $node 0]
-    set name [$tap getName]
-    set net [add_net ${name}_out]
-    [$tap findITerm Y] connect $net
-    if {![dict exists $tap_sinks $name]} {
-        puts "Tap $name has no sinks"
-        continue
-    }
-    foreach iterm [dict get $tap_sinks $name] {
-        $iterm connect $net
-    }
-    lappend tap_nets [$net getName]
-    puts "Tap $name: [llength [dict get $tap_sinks $name]] sinks"
-}
 
-# Remove the taps and branches left without sinks
-set pruned 1
-while {$pruned} {
-    set pruned 0
-    foreach inst [$block getInsts] {
-        if {![string match clk_htree_* [$inst getName]]} {
+    # Move the farthest loads of crowded leaves to the nearest leaf with room
+    # A leaf of more than 16 loads is late even at the largest size.
+    set leaf_limit 16
+    foreach leaf [dict keys $loads] {
+        set iterms [dict get $loads $leaf]
+        if {[llength $iterms] <= $leaf_limit} {
             continue
         }
-        set net [[$inst findITerm Y] getNet]
-        if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
-            if {$net ne "NULL"} {
-                odb::dbNet_destroy $net
+        lassign [dict get $centres $leaf] x y
+        set ranked [lsort -integer -decreasing -index 0 [lmap iterm $iterms {
+            set box [[$iterm getInst] getBBox]
+            list [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}] $iterm
+        }]]
+        set keep [lmap item [lrange $ranked end-[expr {$leaf_limit - 1}] end] {lindex $item 1}]
+        foreach item [lrange $ranked 0 end-$leaf_limit] {
+            set iterm [lindex $item 1]
+            set box [[$iterm getInst] getBBox]
+            set ix [expr {([$box xMin] + [$box xMax]) / 2}]
+            set iy [expr {([$box yMin] + [$box yMax]) / 2}]
+            set nearest ""
+            set best ""
+            dict for {other others} $loads {
+                if {$other eq $leaf || [llength $others] >= $leaf_limit} {
+                    continue
+                }
+                lassign [dict get $centres $other] ox oy
+                set distance [expr {abs($ox - $ix) + abs($oy - $iy)}]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set nearest $other
+                }
             }
-            odb::dbInst_destroy $inst
-            set pruned 1
+            if {$nearest eq ""} {
+                lappend keep $iterm
+            } else {
+                dict lappend loads $nearest $iterm
+            }
+        }
+        dict set loads $leaf $keep
+    }
+    foreach node $nodes {
+        set leaf [lindex $node 0]
+        if {$levels == 0} {
+            set net [[$leaf findITerm Y] getNet]
+        } else {
+            set net [add_net [$leaf getName]_out]
+            [$leaf findITerm Y] connect $net
+        }
+        if {![dict exists $loads $leaf]} {
+            continue
+        }
+        foreach iterm [dict get $loads $leaf] {
+            $iterm connect $net
+        }
+        $leaf swapMaster [[ord::get_db] findMaster [sized [lrange $buffer_sizes 2 end] {1 2 4 6 8 11 14 18 24} \
+            [llength [dict get $loads $leaf]] L]]
+        lappend leaf_buffers $leaf
+    }
+
+    # Remove the branches left without loads
+    set pruned 1
+    while {$pruned} {
+        set pruned 0
+        foreach inst [$block getInsts] {
+            if {![string match ${port}_htree_* [$inst getName]]} {
+                continue
+            }
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+                if {$net ne "NULL"} {
+                    odb::dbNet_destroy $net
+                }
+                odb::dbInst_destroy $inst
+                set pruned 1
+            }
         }
     }
+    set leaves [llength [lmap leaf $leaf_buffers {expr {[string match ${port}_* [$leaf getName]] ? $leaf : [continue]}}]]
+    puts "H-tree of $port: $levels levels, [llength $drivers] leaf drivers on $leaves leaves"
 }
 
-# Legalize the trunk buffers
+# Build the trunks
+# The core clock's tree spans the core, seven levels deep with a buffer on every second level,
+# so that a leaf drives about eight leaf drivers over a region 10 um by 14 um. The fabric
+# clock's tree spans its own leaf drivers.
+set leaf_buffers {}
+set clk_levels [expr {[info exists ::env(CTS_TREE_LEVELS)] ? $::env(CTS_TREE_LEVELS) : 7}]
+set clk_step [expr {[info exists ::env(CTS_TREE_STEP)] ? $::env(CTS_TREE_STEP) : 2}]
+build_htree clk [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $clk_levels $clk_step [dict get $leaf_drivers clk]
+set hclk_drivers [dict get $leaf_drivers hclk]
+set xs [lmap iterm $hclk_drivers {[[$iterm getInst] getBBox] xMin}]
+set ys [lmap iterm $hclk_drivers {[[$iterm getInst] getBBox] yMin}]
+set hclk_levels [expr {max(0, int(ceil(log([llength $hclk_drivers] / 12.0) / log(2))))}]
+build_htree hclk [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]] $hclk_levels 2 $hclk_drivers
 detailed_placement
-
-# Collect the nets that get a tree
-# The taps of the core clock, the fabric clock, and the output of every clock gate that
-# clocks registers.
-set tree_nets $tap_nets
-lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        set net [[$inst findITerm GCLK] getNet]
-        if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
-            $net setSigType CLOCK
-            lappend tree_nets [$net getName]
-        }
-    }
-}
-puts "Tree nets: [llength $tree_nets]"
-
-# Build the trees below the taps and gates
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
-    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 -balance_levels \
-    -apply_ndr none -repair_clock_nets
-
-# Hang the SRAM clock pins back on their gates
-# Each gate is a sink of the register tree, so every SRAM is clocked one gate delay after
-# the registers around it.
-foreach {iterm net} $sram_clocks {
-    $iterm connect $net
-}
-puts "SRAM clock pins reconnected: [expr {[llength $sram_clocks] / 2}]"
 
 # Time the built tree
 # The constraints are read again so that the port budgets count from the mean arrival.
@@ -307,87 +387,113 @@ report_worst_slack -max
 report_worst_slack -min
 report_clock_skew > $build_dir/reports/cts_skew_before_balance.rpt
 
-# Balance the leaf clusters
-# The tree builder does not balance the taps' trees against each other, so register clusters
-# and SRAM clocks arrive up to 150 ps apart. Each early cluster gets a chain of clock buffers
-# in front of its registers for its shortfall, round by round, until every cluster lies within
-# half a buffer delay of the first round's latest arrival at SS. An SRAM's chain goes in front
-# of its gate, which gives the gate's enable the same time as a register's data.
-set balance_buffer BUFx4_ASAP7_75t_L
-set balance_step 28.0
-set balance_added 0
-set target ""
-for {set round 1} {$round <= 12} {incr round} {
-    set clusters {}
-    set arrival {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-        set iterm [sta::sta_to_db_pin $pin]
-        set net [$iterm getNet]
-        dict lappend clusters $net [get_full_name $pin]
-        dict lappend arrival $net [expr {[dict get $corners ss] * 1e12}]
+# Balance the leaf drivers
+# Each register's clock arrival at SS is set against the median of its clock. A leaf of the
+# H-tree whose drivers are early on average is made one size smaller, and one that is late one
+# size larger. A leaf driver early or late against the rest of its leaf is resized the same way.
+# A cell is never resized back, which would only swing, and a gate is never made more than one
+# size smaller than its load gave it, which would break the slew limit. No buffer is added.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
     }
-    set means {}
-    dict for {net times} $arrival {
-        dict set means $net [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    return NULL
+}
+proc cluster_arrivals {} {
+    global block
+    set times {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        dict for {pin corners} $pins {
+            set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+            dict lappend times $driver [expr {[dict get $corners ss] * 1e12}]
+        }
     }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
-    set earliest [tcl::mathfunc::min {*}[dict values $means]]
-    if {$target eq ""} {
-        set target $latest
-    }
-    set inserted 0
-    dict for {net mean} $means {
-        if {$target - $mean < 0.5 * $balance_step} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
             continue
         }
-        set x 0
-        set y 0
-        set pins [dict get $clusters $net]
-        foreach name $pins {
-            set box [[[sta::sta_to_db_pin [get_pins $name]] getInst] getBBox]
-            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-        set location [list [expr {$x / [llength $pins] / 1000.0}] [expr {$y / [llength $pins] / 1000.0}]]
-        set count [expr {max(1, int(($target - $mean) / $balance_step + 0.3))}]
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $pins] -location $location \
-                -buffer_name clk_balance_${round}_$inserted -net_name clk_balance_${round}_$inserted
-            [[sta::sta_to_db_pin [lindex [get_pins [lindex $pins 0]] 0]] getNet] setSigType CLOCK
-            incr inserted
-        }
-    }
-    foreach {iterm net} $sram_clocks {
-        set sram_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set times [::clock_arrival::at_vertex [lindex [$sram_pin vertices] 0] rise]
-        set mean [expr {[dict get $times clk ss] * 1e12}]
-        if {$target - $mean < 0.5 * $balance_step} {
-            continue
-        }
-        foreach driver [$net getITerms] {
-            if {[$driver isOutputSignal]} {
-                set gate [$driver getInst]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || ![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
+                continue
+            }
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+                dict lappend times [driver_of [$iterm getNet]] [expr {[dict get $corners ss] * 1e12}]
             }
         }
-        set gate_pin [get_pins [$gate getName]/CLK]
-        set location [lmap value [$gate getLocation] {expr {$value / 1000.0}}]
-        set count [expr {max(1, int(($target - $mean) / $balance_step + 0.3))}]
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell $balance_buffer -load_pins $gate_pin -location $location \
-                -buffer_name clk_balance_${round}_$inserted -net_name clk_balance_${round}_$inserted
-            [[sta::sta_to_db_pin $gate_pin] getNet] setSigType CLOCK
-            incr inserted
+    }
+    return [dict map {driver values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+proc resize {inst step} {
+    global gate_sizes buffer_sizes last_step first_size
+    if {[dict exists $last_step $inst] && [dict get $last_step $inst] == -$step} {
+        return 0
+    }
+    regexp {^(\w+?)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt
+    set sizes [expr {[string match ICG* $size] ? $gate_sizes : $buffer_sizes}]
+    set current [lsearch -exact $sizes $size]
+    if {![dict exists $first_size $inst]} {
+        dict set first_size $inst $current
+    }
+    set index [expr {$current + $step}]
+    set smallest [expr {[string match ICG* $size] ? max(0, [dict get $first_size $inst] - 1) : 0}]
+    if {$index < $smallest || $index >= [llength $sizes]} {
+        return 0
+    }
+    dict set last_step $inst $step
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index]_ASAP7_75t_$vt]
+    return 1
+}
+set driver_tolerance 3.0
+set leaf_tolerance 4.0
+set last_step {}
+set first_size {}
+for {set round 1} {$round <= 8} {incr round} {
+    set means [cluster_arrivals]
+    set resized 0
+    set by_clock {}
+    foreach leaf $leaf_buffers {
+        set port [lindex [split [$leaf getName] _] 0]
+        set drivers [lmap iterm [[[$leaf findITerm Y] getNet] getITerms] {
+            expr {[$iterm isInputSignal] && [dict exists $means [$iterm getInst]] ? [$iterm getInst] : [continue]}
+        }]
+        if {![llength $drivers]} {
+            error "clock tree: leaf [$leaf getName] drives no timed register"
+        }
+        dict lappend by_clock $port {*}[lmap driver $drivers {dict get $means $driver}]
+        dict set leaf_loads $leaf $drivers
+    }
+    set targets [dict map {port values} $by_clock {lindex [lsort -real $values] [expr {[llength $values] / 2}]}]
+    set spread {}
+    foreach leaf $leaf_buffers {
+        set port [lindex [split [$leaf getName] _] 0]
+        set target [dict get $targets $port]
+        set drivers [dict get $leaf_loads $leaf]
+        set offsets [lmap driver $drivers {expr {[dict get $means $driver] - $target}}]
+        set leaf_offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+        if {abs($leaf_offset) > $leaf_tolerance} {
+            incr resized [resize $leaf [expr {$leaf_offset > 0 ? 1 : -1}]]
+        }
+        foreach driver $drivers offset $offsets {
+            set own [expr {$offset - $leaf_offset}]
+            if {abs($own) > $driver_tolerance} {
+                incr resized [resize $driver [expr {$own > 0 ? 1 : -1}]]
+            }
+            dict lappend spread $port $offset
         }
     }
-    puts [format "Balance round %d: clusters %d, arrival %.1f to %.1f ps, target %.1f ps, buffers added %d" \
-        $round [dict size $means] $earliest $latest $target $inserted]
-    incr balance_added $inserted
-    if {!$inserted} {
+    dict for {port offsets} $spread {
+        puts [format "Balance round %d on %s: leaf drivers %d, target %.1f ps, %.1f to %+.1f ps" $round $port \
+            [llength $offsets] [dict get $targets $port] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    }
+    puts "Balance round $round: cells resized $resized"
+    if {!$resized} {
         break
     }
     estimate_parasitics -placement
 }
-puts "Balance buffers: $balance_added"
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew > $build_dir/reports/cts_skew_before_repair.rpt

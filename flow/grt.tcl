@@ -13,26 +13,15 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 # Route globally with the trunk as the only clock nets
 # The settings are those of the routing stage, so that the repair sees the wires that the
 # detailed router will follow.
-create_clock -name trunk_route -period 1000 [get_ports clk]
-set_disable_timing [get_cells clk_htree_4_*]
+set trunk [trunk_nets]
+set trunk_cells [route_trunk_as_clock $trunk]
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.10
-
-# Keep the double-spacing rule on the H-tree only
-set htree {}
-foreach net [htree_nets] {
-    dict set htree $net 1
-}
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $htree $net]} {
-        $net setNonDefaultRule NULL
-    }
-}
-puts "Double-spacing rule on [dict size $htree] H-tree nets"
 pin_access
 global_route -allow_congestion -congestion_report_file $reports/grt_repair_congestion.rpt
+set guides_off [trunk_guides_off $trunk $reports/grt_trunk_guides.rpt]
 delete_clock [get_clocks trunk_route]
-unset_disable_timing [get_cells clk_htree_4_*]
+unset_disable_timing $trunk_cells
 
 # Time the block on global-route parasitics
 set ::clock_tree_built 1
@@ -42,8 +31,26 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+# Measure the clock arrival at every register and SRAM clock pin
+set arrivals {}
+dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+        dict for {corner time} $corners {
+            dict lappend arrivals "$clock $corner" [expr {$time * 1e12}]
+        }
+    }
+}
+set arrival_lines {}
+dict for {key times} $arrivals {
+    set times [lsort -real $times]
+    lappend arrival_lines [format "clock_arrival %s %s pins %d min %.1f max %.1f mean %.1f skew %.1f" {*}$key \
+        [llength $times] [lindex $times 0] [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [expr {[lindex $times end] - [lindex $times 0]}]]
+}
+puts [join $arrival_lines "\n"]
 sta::redirect_file_begin $reports/grt_before_repair.rpt
 puts "Timing on global-route parasitics before repair, written by flow/grt.tcl"
+puts [join $arrival_lines "\n"]
 report_checks -path_delay max -scenes ss -format slack_only
 report_checks -path_delay min -scenes ff -format slack_only
 report_tns -max
@@ -77,6 +84,8 @@ sta::redirect_file_begin $reports/grt_summary.rpt
 puts "Global route repair summary, written by flow/grt.tcl"
 puts "setup_margin_ps $grt_setup_margin"
 puts "hold_margin_ps $grt_hold_margin"
+puts "trunk_nets [llength $trunk]"
+puts "trunk_nets_with_guides_off_M6_M7 $guides_off"
 report_checks -path_delay max -scenes ss -format slack_only
 report_checks -path_delay min -scenes ff -format slack_only
 report_checks -path_delay min -scenes ss -format slack_only

@@ -10,30 +10,17 @@ set block [ord::get_db_block]
 set reports $build_dir/reports
 
 # Routing layers
-# The global router takes its clock nets from the timer's clock network: with the functional
-# constraints it found 4,457, every net of the tree, and overflowed M6 and M7 (run R3). A clock
-# defined for routing alone, whose network stops at the inputs of the sixteen taps, leaves the
-# trunk nets as its only clock nets, and those take M6 and M7. Signals take M2 to M7. A quarter of
-# the M6 and M7 tracks is reserved already, so the adjustment is small.
-create_clock -name trunk_route -period 1000 [get_ports clk]
-set_disable_timing [get_cells clk_htree_4_*]
+# Only the trunk is routed as clock nets, on M6 and M7 (see flow/trunk.tcl). Signals take M2 to
+# M7. A quarter of the M6 and M7 tracks is reserved already, so the adjustment is small.
+set trunk [trunk_nets]
+set trunk_cells [route_trunk_as_clock $trunk]
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.10
 
-# Keep the double-spacing rule on the H-tree only
-set trunk [htree_nets]
-set leaf_rules 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && $net ni $trunk} {
-        $net setNonDefaultRule NULL
-        incr leaf_rules
-    }
-}
-puts "Clock trunk: [llength $trunk] nets, rule taken off $leaf_rules leaf nets"
-
 # Route globally
-# Detailed routing starts only from a global route without overflow. With ROUTE_ALLOW_OVERFLOW=1
-# the stage goes on regardless, and the overflow is written to the summary.
+# Detailed routing starts only from a global route without overflow and with every trunk net
+# kept on M6 and M7. With ROUTE_ALLOW_OVERFLOW=1 the stage goes on regardless, and both counts
+# are written to the summary.
 pin_access
 file delete -force $reports/route_congestion.rpt
 global_route -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose
@@ -49,7 +36,12 @@ puts "Global route: $overflow_marks congested edges left"
 if {$overflow_marks && !([info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $::env(ROUTE_ALLOW_OVERFLOW))} {
     error "global route left $overflow_marks congested edges; detailed routing not started"
 }
+set guides_off [trunk_guides_off $trunk $reports/route_trunk_guides.rpt]
+if {$guides_off && !([info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $::env(ROUTE_ALLOW_OVERFLOW))} {
+    error "global route left $guides_off trunk nets off M6 and M7; detailed routing not started"
+}
 delete_clock [get_clocks trunk_route]
+unset_disable_timing $trunk_cells
 
 # Repair antennas
 # The kit's LEF has no antenna rules, so the check is expected to find nothing.
@@ -96,6 +88,7 @@ puts "Unrouted nets: $unrouted"
 sta::redirect_file_begin $reports/route_summary.rpt
 puts "Routing summary, written by flow/route.tcl"
 puts "grt_congested_edges $overflow_marks"
+puts "grt_trunk_nets_off_M6_M7 $guides_off"
 puts "drc_violations $violations"
 puts "unrouted_nets $unrouted"
 puts "trunk_problems $trunk_problems"

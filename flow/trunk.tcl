@@ -1,11 +1,10 @@
 # Clock trunk
 
 # Find the trunk nets
-# The trunk of a clock runs from its port down to the input of the last buffer above each leaf
-# cluster, a buffer or clock gate that drives register, latch or SRAM clock pins. That takes in
-# the H-tree, the tree builder's levels below the taps and the balance chains, and stops one
-# buffer above the registers. The tree is traced through buffers, inverters and the clock
-# inputs of the gates, from every input port that reaches a clock pin.
+# The trunk of a clock runs from its port down to the input of each leaf driver, a buffer or
+# clock gate that drives register, latch or SRAM clock pins. The tree is traced through
+# buffers, inverters and the clock inputs of the gates, from every input port that reaches a
+# clock pin, so any buffer level or chain above the leaf drivers is trunk too.
 proc trunk_nets {} {
     set block [ord::get_db_block]
     set kinds {}
@@ -83,40 +82,92 @@ proc trunk_nets {} {
     return [dict keys $found]
 }
 
-# Find the H-tree nets
-# The nets from the clock port through the feed and H-tree buffers down to the inputs of the
-# sixteen taps. Only these are routed as clock nets on M6 and M7 with double spacing: with the
-# whole trunk below the taps as clock nets, the global router ran for 39 minutes and dropped the
-# rule on 123 nets (run T2).
-proc htree_nets {} {
+# Route the trunk as the only clock nets
+# The global router takes its clock nets from the timer's clock network. A clock defined for
+# routing alone on both clock ports, whose network stops at the cells below the trunk, leaves
+# exactly the trunk as clock nets, and those take M6 and M7 with the double-spacing rule. The
+# rule is taken off every other net. Returns the cells below the trunk, to be released after
+# global routing.
+proc route_trunk_as_clock {trunk} {
     set block [ord::get_db_block]
-    set queue [list [[$block findBTerm clk] getNet]]
-    set found {}
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        if {![llength $loads]} {
-            continue
-        }
-        set next {}
-        foreach iterm $loads {
-            set inst [$iterm getInst]
-            if {![regexp {^clk_(feed|htree_\d+_\d+)$} [$inst getName]]} {
-                set next {}
-                break
-            }
-            lappend next [[$inst findITerm Y] getNet]
-        }
-        if {[llength $next]} {
-            lappend found $net
-            lappend queue {*}$next
+    set ends [trunk_ends $trunk]
+    set cells {}
+    foreach inst $ends {
+        lappend cells {*}[get_cells [$inst getName]]
+    }
+    if {[llength $cells] != [llength $ends]} {
+        error "trunk: found [llength $cells] of [llength $ends] cells below the trunk"
+    }
+    create_clock -name trunk_route -period 1000 [get_ports {clk hclk}]
+    set_disable_timing $cells
+    set rule [$block findNonDefaultRule clock_trunk_rule]
+    if {$rule eq "NULL"} {
+        error "trunk: no clock_trunk_rule in the database"
+    }
+    set members {}
+    foreach net $trunk {
+        dict set members $net 1
+        $net setSigType CLOCK
+        $net setNonDefaultRule $rule
+    }
+    set taken 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $members $net]} {
+            $net setNonDefaultRule NULL
+            incr taken
         }
     }
-    return $found
+    puts "Clock trunk: [llength $trunk] nets, routing clock stopped at [llength $cells] cells, rule taken off $taken nets"
+    return $cells
 }
 
-# Check the trunk wires
+# Count the trunk nets whose guides leave M6 and M7
+# A guide below M6 that touches none of the net's pins will become wire off the trunk layers.
+proc trunk_guides_off {trunk report_file} {
+    set report [open $report_file w]
+    puts $report "# net guides_below_M6_away_from_pins"
+    set off_nets 0
+    set unguided 0
+    foreach net $trunk {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [$iterm getBBox]
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                lappend pins [$bpin getBBox]
+            }
+        }
+        set guides [$net getGuides]
+        if {![llength $guides]} {
+            incr unguided
+            puts $report "[$net getName] unguided"
+            continue
+        }
+        set off 0
+        foreach guide $guides {
+            if {[[$guide getLayer] getName] in {M6 M7}} {
+                continue
+            }
+            set box [$guide getBox]
+            set near 0
+            foreach pin $pins {
+                if {[$pin xMax] >= [$box xMin] && [$pin xMin] <= [$box xMax] && [$pin yMax] >= [$box yMin] && [$pin yMin] <= [$box yMax]} {
+                    set near 1
+                    break
+                }
+            }
+            incr off [expr {!$near}]
+        }
+        if {$off} {
+            incr off_nets
+            puts $report "[$net getName] $off"
+        }
+    }
+    close $report
+    puts "Trunk guides: [llength $trunk] nets, $off_nets with guides below M6 away from their pins, $unguided without guides"
+    return [expr {$off_nets + $unguided}]
+}
 
 # Find the cells below the trunk
 # These are the cells that the trunk nets drive whose outputs are not trunk nets: the last
