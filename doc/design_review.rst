@@ -193,3 +193,67 @@ The runs of the back end found these faults of the plan and the flow.
        constraints, and its setup and slew are checked in a session with SS alone
        (``flow/eco_hold_setup.tcl``).
      - E7, E8
+
+Review of the clock tree
+------------------------
+
+The clock tree section of the plan was rewritten for a tree that ends at the leaf drivers, and that
+section was reviewed against the requirements and the plan alone, in the same way. The rows give
+what was found and what changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - A leaf buffer of ungated registers is itself the last buffer above those registers, so on
+       that reading the net from the H-tree's leaf down to it is trunk and must stay on M6 and M7.
+     - high
+     - None needed. A leaf cluster is a leaf driver with its registers, as the rule report's trace
+       has taken it since run T1, so the trunk stops at the input of the H-tree's leaf for gates
+       and leaf buffers alike. The plan now says so. Clock gates with a tied enable would leave
+       their registers untimed in OpenSTA.
+     - Rule report trace (``scripts/check_rules.tcl``), run Y7 (trunk nets counted by the trace)
+   * - Q2
+     - The plan gave 47 trunk nets of ``clk``. Seven levels with buffers on levels 1, 3, 5 and 7
+       give 45: the port, the feed, the root's T and the Hs of levels 1, 3 and 5.
+     - low
+     - The plan gives 45 for ``clk`` and 2 for ``hclk``, fewer where an empty branch is removed.
+     - Run Y7
+   * - Q3
+     - The balance estimated every clock wire at M6's resistance, though the nets below the
+       leaves are routed as signals at about four times that, and it balances at SS alone. A
+       60 um leaf net with 16 pins is about 50 ps at signal figures and 13 to 34 ps in the model.
+     - medium
+     - The signal figures were tried and read the tree 50 ps slower than its global routes for the
+       same skew, so M6 stays (runs Y6, Y7). The global-route stage now reports each clock's
+       arrival at SS and FF on the global routes, and the core skew check measures both corners
+       on the extracted layout.
+     - Runs Y6, Y7 (arrival at SS and FF on the global routes), ``make checks`` (core skew)
+   * - Q4
+     - A crowded leaf that hands drivers to its neighbours can make a neighbour's net as long as
+       a six-level leaf's, which the sizes cannot correct.
+     - medium
+     - Handoffs go only to the nearest leaf with room and stop at 16 drivers a leaf. The skew that
+       remains is measured rather than assumed.
+     - Run Y7 (arrival spread at SS and FF on the global routes)
+   * - Q5
+     - The SRAM gates drive no register, and each was sized by its one pin. A 25 fF SRAM clock pin
+       on an ``ICGx1`` arrived 138 ps after the median (run Y6, first round).
+     - medium
+     - The balance takes each SRAM clock pin's arrival with the registers', and an SRAM pin counts
+       as 40 register pins when its gate is sized.
+     - Run Y7, ``make checks`` (SRAM clock arrivals in the core skew report)
+   * - Q6
+     - The M6 and M7 pieces of the supply stacks lie on free tracks 1 and 3, so a trunk wire on the
+       track between them has single spacing there.
+     - low
+     - None needed. The double-spacing rule on every trunk net keeps the router off a trunk track
+       beside a stack piece, and the rule report counts any shape beside a trunk wire, supply
+       shapes included.
+     - Rule report, rule b

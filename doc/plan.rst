@@ -307,26 +307,120 @@ rests on the kit's fake SRAM abstracts).
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters on the south edge beside the band. A buffer at the pin drives a wire to the root buffer
-at the centre of the core, and from there an H-tree of four levels halves the core into sixteen
-regions, with a ``BUFx12f`` at the centre of each. The trunk, from the pin to the sixteen taps, is
-routed on M6 and M7 only, at minimum width, on phase 2 tracks. Below each tap and each clock gate the
-tree builder clusters the registers on the lower layers. A clock gate of more than sixteen registers
-is split into copies, one for each group of nearby registers, so that every gate sits at the leaf
-level and its enable keeps the time of a register's data. The cluster roots are then balanced with
-buffer chains to within half a buffer delay of the latest one at SS. The SRAM clock pins are taken off the tree
-while it is built and join the register tree afterwards, so that the memories are clocked with the
-registers instead of ahead of them. ``hclk`` gets a tree of its own.
+Each clock is an H-tree that ends in leaf drivers, with no other level between them. A leaf
+driver is a clock gate, a leaf buffer for a group of ungated registers, or the gate of an SRAM
+clock pin, and it drives its registers or its SRAM pin directly. The tree is built by
+``flow/cts.tcl`` from the placed netlist, without the tool's tree builder.
+
+Leaf drivers
+^^^^^^^^^^^^
+
+A clock gate of more than 16 registers is cloned once for every group of at most 16 nearby
+registers, and the clones share the enable and the test enable. The registers on a clock port
+with no gate are grouped the same way, at most 16 to a group, and each group gets a leaf buffer.
+Every leaf driver is placed at the centre of the clock pins that it drives and sized by their
+number (``ICGx1`` to ``ICGx5``, ``BUFx2`` or ``BUFx3``). An SRAM clock pin (25 fF) counts as 40
+register clock pins, so each SRAM gate starts as an ``ICGx5``. Because every gate is a leaf
+driver, its enable has the same time as a register's data less one gate delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Gates
+     - Leaf buffers
+     - Registers
+     - SRAM clock pins
+   * - ``clk``
+     - 788
+     - 64
+     - 10,334
+     - 10
+   * - ``hclk``
+     - 8
+     - 1
+     - 102
+     - 0
+
+H-tree
+^^^^^^
+
+``clk`` enters on the south edge beside the band. A ``BUFx12f`` at the pin drives the wire to
+the root at the centre of the core. Seven levels then halve the core, each across its longer
+side, into 128 regions of 10.0 by 14.3 um. A buffer sits at the centre of every second level
+(levels 1, 3, 5 and 7), so each buffer above the leaves drives an H of four buffers one quarter
+of its region away, and all leaves lie at the same wire length from the root. Each leaf buffer
+drives the leaf drivers of its own region.
+
+The depth follows from the loads. The 852 leaf drivers of ``clk`` spread over the 16,600 um2 of
+core outside the macros, one to every 19.5 um2. At six levels a leaf region of 20.1 by 14.3 um
+held 14.2 leaf drivers on average and up to 29 where registers are dense, with leaf nets of
+27 um half-perimeter on average and up to 42 um. Its latest leaf drivers came 18 to 27 ps after
+the mean on the global routes, most of them on leaves of 22 to 29 drivers with a ``BUFx16f`` or
+``BUFx24`` (run Y4). At seven levels a leaf holds 3 to 16 leaf drivers, 8.0 on average, its net spans 18 um
+on average and 36 um at most, and ``BUFx2`` to ``BUFx12f`` cover every leaf (run Y7). An eighth
+level would give 256 leaves of three or four drivers, twice the leaf buffers and 42 more trunk
+nets.
+
+A leaf with fewer than three leaf drivers hands them to the nearest leaf with more, and a leaf
+with more than 16 hands its farthest ones to the nearest leaf with room, so that no leaf is early
+at its smallest size or late at its largest. Leaves without loads are removed, and buffers that fall in a macro or its halo move
+sideways out of it.
+
+``hclk`` has only nine leaf drivers, around the AHB-Lite port. A ``BUFx12f`` at its pin drives the
+root at the centre of those drivers, and the root drives all nine directly.
+
+Balance
+^^^^^^^
+
+The leaf drivers are balanced by size, never by added buffers. After the tree is built, the
+mean clock arrival at SS of each leaf driver's registers or SRAM pin is taken against the median
+of its clock. Clock wires are estimated at M6's resistance and capacitance. The nets below the
+leaves are routed as signals at about four times M6's resistance, but estimated so the tree read
+50 ps slower than on its global routes, drew 1,300 more hold buffers and kept the same skew (runs
+Y6, Y7). A leaf whose drivers are early on average
+is made one size smaller, and a late one one size larger. A leaf driver early or late against
+the rest of its leaf is resized the same way. Up to eight rounds are run, no cell is resized
+back, and no gate goes more than one size below the size that its load gave it, to keep the
+clock slew limit. On placement estimates this leaves the leaf drivers within about 25 ps of
+the median, and the global routes spread ``clk`` over about 50 ps at SS (runs Y6 to Y8), within
+the core skew limit of 80 ps. Four more rounds on the global routes narrowed that only to 48.5 ps
+(run Y9) and cost 5 ps of setup before the repair, so they are not run. The
+global-route stage reports every clock's arrival at SS and FF, and ``make checks`` measures the
+core skew on the extracted layout. The expected figures, from the global routes of run Y7, are
+these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Mean insertion delay of ``clk``, ps
+     - 261.2
+     - 153.0
+   * - Core skew of ``clk``, ps (limit 80)
+     - 51.1
+     - 35.7
+   * - Mean insertion delay of ``hclk``, ps
+     - 107.9
+     - 59.8
+   * - Skew of ``hclk``, ps
+     - 9.8
+     - 5.7
+
+Trunk
+^^^^^
 
 The yield rule takes as trunk every clock net from the pin down to the input of the last buffer
-above a leaf cluster, a buffer or clock gate that drives register, latch or SRAM clock pins. The
-rule report traces these nets in the tree. With the tree built as above they are 1,859 nets (run
-T1), because the tree builder puts two to four buffer levels under 786 of the 796 split gates, and
-only the 17 H-tree nets are routed on M6 and M7. Routed as clock nets, all 1,859 took the global
-router 39 minutes and lost their double spacing on 123 nets (run T2), while the 254 nets of a tree
-whose split gates drive their registers directly routed cleanly in 134 s (run T2b). The tree must
-therefore end at the split gates, with the clusters balanced by placement instead of buffer chains.
-That tree has not been built yet.
+above a leaf cluster, where a leaf cluster is a leaf driver with its registers. The rule report
+traces these nets in the netlist. With this tree the trunk is exactly the H-tree down to the
+inputs of the H-tree's leaves: 45 nets of ``clk`` (the port, the feed, the root's T and the Hs of
+levels 1, 3 and 5) and 2 of ``hclk``, fewer where a branch without loads is removed. A leaf buffer
+of ungated registers is a leaf driver and belongs to its cluster, as the rule report's trace
+takes it. The nets from the H-tree's leaves
+to the leaf drivers, and from the leaf drivers to the registers, are not trunk and are routed as
+signals.
 
 Scan
 ~~~~
@@ -341,10 +435,12 @@ every memory enable off. No chain may end on the first stage of a synchronizer.
 Routing and timing repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Signals and clocks are routed on M2 to M7. For global routing only, a clock is defined on ``clk``
-whose network stops at the sixteen taps, so that the router takes the 17 H-tree nets, and only
-those, to M6 and M7 with double spacing. Detailed routing starts only from a global route without
-overflow.
+Signals are routed on M2 to M7. For global routing, a clock is defined on ``clk`` and ``hclk``
+whose network stops at the H-tree's leaves, so that the router takes the trunk, and only the trunk,
+as its clock nets, on M6 and M7 with double spacing (``flow/trunk.tcl``). Both the repair and the
+routing stage route that way. After each global route the trunk nets whose guides leave M6 and
+M7 away from their pins are counted, and detailed routing starts only from a global route without
+overflow and without such a net.
 
 Signal wires are estimated at 50.4 ohm/um and 0.186 fF/um, the totals of the extracted signal nets
 of run F1 over their placement estimate (run L1). The platform's layer values, weighted by the

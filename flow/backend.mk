@@ -14,7 +14,7 @@ STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/g
 # Clock tree, balance and timing repair
 cts: $(BUILD)/4_cts.odb
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(call stamp,cts,flow/cts.tcl flow/trunk.tcl flow/load.tcl flow/setup_rules.tcl constraints/gms_func.sdc)
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(call stamp,cts,flow/cts.tcl flow/balance.tcl flow/trunk.tcl flow/load.tcl flow/setup_rules.tcl constraints/gms_func.sdc)
 	$(call stage,cts,4_cts)
 
 # Global route and repair on its parasitics

@@ -4,19 +4,18 @@ source [file dirname [info script]]/load.tcl
 read_stage $build_dir/3_place.odb {SS FF}
 read_constraints
 source [file dirname [info script]]/setup_rules.tcl
+source [file dirname [info script]]/balance.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Routing layers and cells
-# The H-tree takes M6 and M7. The nets below its leaves take the signal layers, so every clock
-# wire is estimated as a signal wire: the leaf nets decide the balance, and the H-tree's wires
-# are equal.
+# The H-tree takes M6 and M7, and the nets below its leaves the signal layers. Clock wires are
+# estimated at M6: with the signal figures the tree read 50 ps slower than on its global routes
+# and the hold repair added 1,300 more buffers, for no less skew (runs Y6, Y7).
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
-set_wire_rc -clock -resistance 5.04e-2 -capacitance 1.856e-1
-set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set_wire_rc -clock -layer M6
 set trunk_master BUFx12f_ASAP7_75t_L
 set core [$block getCoreArea]
 
@@ -69,15 +68,6 @@ proc centre_of {iterms} {
     }
     return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
-proc sized {sizes steps count suffix} {
-    set index 0
-    foreach step $steps {
-        if {$count > $step} {
-            incr index
-        }
-    }
-    return [lindex $sizes [expr {min($index, [llength $sizes] - 1)}]]_ASAP7_75t_$suffix
-}
 proc clock_loads {net} {
     return [lmap iterm [$net getITerms] {
         expr {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" ? $iterm : [continue]}
@@ -87,8 +77,7 @@ proc clock_loads {net} {
 # Split the clock gates
 # Each gate is cloned for every group of at most 16 of its registers, and every gate is placed at
 # the centre of the clock pins it drives, so that it drives them directly as a leaf driver. The
-# clones share the enable and the test enable. An SRAM clock pin (25 fF) counts as 40 register
-# clock pins when the gate is sized.
+# clones share the enable and the test enable.
 proc split_by_location {iterms size} {
     if {[llength $iterms] <= $size} {
         return [list $iterms]
@@ -107,7 +96,6 @@ proc split_by_location {iterms size} {
         [split_by_location [lrange $sorted $half end] $size]]
 }
 set group_size 16
-set sram_clock_load 40
 set clones 0
 foreach inst [$block getInsts] {
     if {![regexp {^ICGx\d+_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt]} {
@@ -119,11 +107,7 @@ foreach inst [$block getInsts] {
     }
     set index 0
     foreach group [split_by_location [clock_loads $gated_net] $group_size] {
-        set load 0
-        foreach iterm $group {
-            incr load [expr {[[[$iterm getInst] getMaster] isBlock] ? $sram_clock_load : 1}]
-        }
-        set master [sized $gate_sizes {2 5 10 14} $load $vt]
+        set master [sized $gate_sizes $gate_steps [clock_load $group] $vt]
         if {$index == 0} {
             set gate $inst
             $gate swapMaster [$db findMaster $master]
@@ -388,112 +372,7 @@ report_worst_slack -min
 report_clock_skew > $build_dir/reports/cts_skew_before_balance.rpt
 
 # Balance the leaf drivers
-# Each register's clock arrival at SS is set against the median of its clock. A leaf of the
-# H-tree whose drivers are early on average is made one size smaller, and one that is late one
-# size larger. A leaf driver early or late against the rest of its leaf is resized the same way.
-# A cell is never resized back, which would only swing, and a gate is never made more than one
-# size smaller than its load gave it, which would break the slew limit. No buffer is added.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
-proc cluster_arrivals {} {
-    global block
-    set times {}
-    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-        dict for {pin corners} $pins {
-            set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
-            dict lappend times $driver [expr {[dict get $corners ss] * 1e12}]
-        }
-    }
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] eq "NULL" || ![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
-                continue
-            }
-            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-            dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-                dict lappend times [driver_of [$iterm getNet]] [expr {[dict get $corners ss] * 1e12}]
-            }
-        }
-    }
-    return [dict map {driver values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
-}
-proc resize {inst step} {
-    global gate_sizes buffer_sizes last_step first_size
-    if {[dict exists $last_step $inst] && [dict get $last_step $inst] == -$step} {
-        return 0
-    }
-    regexp {^(\w+?)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt
-    set sizes [expr {[string match ICG* $size] ? $gate_sizes : $buffer_sizes}]
-    set current [lsearch -exact $sizes $size]
-    if {![dict exists $first_size $inst]} {
-        dict set first_size $inst $current
-    }
-    set index [expr {$current + $step}]
-    set smallest [expr {[string match ICG* $size] ? max(0, [dict get $first_size $inst] - 1) : 0}]
-    if {$index < $smallest || $index >= [llength $sizes]} {
-        return 0
-    }
-    dict set last_step $inst $step
-    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index]_ASAP7_75t_$vt]
-    return 1
-}
-set driver_tolerance 3.0
-set leaf_tolerance 4.0
-set last_step {}
-set first_size {}
-for {set round 1} {$round <= 8} {incr round} {
-    set means [cluster_arrivals]
-    set resized 0
-    set by_clock {}
-    foreach leaf $leaf_buffers {
-        set port [lindex [split [$leaf getName] _] 0]
-        set drivers [lmap iterm [[[$leaf findITerm Y] getNet] getITerms] {
-            expr {[$iterm isInputSignal] && [dict exists $means [$iterm getInst]] ? [$iterm getInst] : [continue]}
-        }]
-        if {![llength $drivers]} {
-            error "clock tree: leaf [$leaf getName] drives no timed register"
-        }
-        dict lappend by_clock $port {*}[lmap driver $drivers {dict get $means $driver}]
-        dict set leaf_loads $leaf $drivers
-    }
-    set targets [dict map {port values} $by_clock {lindex [lsort -real $values] [expr {[llength $values] / 2}]}]
-    set spread {}
-    foreach leaf $leaf_buffers {
-        set port [lindex [split [$leaf getName] _] 0]
-        set target [dict get $targets $port]
-        set drivers [dict get $leaf_loads $leaf]
-        set offsets [lmap driver $drivers {expr {[dict get $means $driver] - $target}}]
-        set leaf_offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
-        if {abs($leaf_offset) > $leaf_tolerance} {
-            incr resized [resize $leaf [expr {$leaf_offset > 0 ? 1 : -1}]]
-        }
-        foreach driver $drivers offset $offsets {
-            set own [expr {$offset - $leaf_offset}]
-            if {abs($own) > $driver_tolerance} {
-                incr resized [resize $driver [expr {$own > 0 ? 1 : -1}]]
-            }
-            dict lappend spread $port $offset
-        }
-    }
-    dict for {port offsets} $spread {
-        puts [format "Balance round %d on %s: leaf drivers %d, target %.1f ps, %.1f to %+.1f ps" $round $port \
-            [llength $offsets] [dict get $targets $port] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
-    }
-    puts "Balance round $round: cells resized $resized"
-    if {!$resized} {
-        break
-    }
-    estimate_parasitics -placement
-}
+balance_leaf_drivers $leaf_buffers 8 {estimate_parasitics -placement}
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew > $build_dir/reports/cts_skew_before_repair.rpt

@@ -31,6 +31,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
 # Measure the clock arrival at every register and SRAM clock pin
 set arrivals {}
 dict for {clock pins} [::clock_arrival::latencies] {
