@@ -47,7 +47,10 @@ finish: $(BUILD)/6_final.odb
 $(BUILD)/6_final.odb: $(BUILD)/5_eco.odb $(call stamp,finish,flow/finish.tcl flow/load.tcl constraints/gms_func.sdc)
 	$(call stage,finish,6_final) || { rm -f $@; exit 1; }
 
+# The recipe makes make look at these files again once the stage has written them. Without one,
+# a rebuilt database left the old GDS and views in place.
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sdc $(BUILD)/6_final_ss.spef $(BUILD)/6_final_ff.spef: $(BUILD)/6_final.odb
+	@test -e $@
 
 # GDS from a finished DEF and the cell layouts
 # The SRAM abstracts have no layout, so their cells stay empty.
