@@ -178,3 +178,93 @@ clocked at 288.5 ps, among the latest, to one clocked at 238.7 ps, among the ear
 50 ps of skew left on the global routes is spent on that path. The balance still works from
 placement estimates; a round of resizing on the global routes, at both corners, is the next step
 if the routed skew stays near 50 ps.
+
+Routed (Y7)
+-----------
+
+Y7 went on through routing, the ECO and the finish stage at d9fe791. The global route of the
+routing stage took the 45 trunk nets as its only clock nets and left none off M6 and M7, and
+detailed routing ended without a violation::
+
+   grt_congested_edges 0
+   grt_trunk_nets_off_M6_M7 0
+   drc_violations 0
+   unrouted_nets 0
+   Trunk: 45 nets, M6 and M7 1893.2 um, below M6 70.0 um with 2 pieces over 1.0 um, 0 pieces off the trunk tracks
+
+The ECO found no setup or slew swap to make and kept six hold swaps (four launching registers and
+two input buffers to RVT), and its hold step logged no ``STA-0101``. ``make checks`` on the
+finished database gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - X2
+     - Y7
+   * - Scan shift, 16 chains
+     - PASS
+     - PASS
+   * - Core skew at SS and FF (limit 80 ps)
+     - 43.7, 25.8
+     - 55.5, 38.6
+   * - Port registers about the mean at SS (window 40 ps)
+     - 
+     - -20.1 to +6.0 ps
+   * - SLVT share (limit 32%)
+     - 17.96%
+     - 19.91%
+   * - Utilization
+     - 48.10%
+     - 48.10%
+   * - Rule report, rules a, b, c
+     - 0, 10,261, 0
+     - 0, 344, 0
+   * - Reset X-check, shift crossing at SS and FF
+     - PASS
+     - PASS
+   * - Cell area after the finish stage, um2
+     - 11,676
+     - 10,551
+   * - Setup at SS and hold at FF in the finish stage's own report, ps
+     - 
+     - +26.55, +2.31
+
+::
+
+   check_rules: clock roots clk, hclk, 861 leaf clusters, 45 trunk nets
+   Trunk wire on M6 and M7 away from pins: 1898.7 um, near pins: 49.2 um
+   FAIL check_rules: rule a 0, rule b 344, rule c 0
+
+The trace finds 43 trunk nets of ``clk`` and 2 of ``hclk``: two level-5 branches had no loads and
+were removed. Every one of the 344 pieces lies below M6. None is off a middle free track or beside
+another shape, so the double spacing held wherever the trunk ran on M6 and M7. They fall into
+three kinds, sorted by their distance to the net's own pins and to the supply shapes on M6 and M7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Pieces and cuts
+     - Cause
+   * - Pin access
+     - 271
+     - The via stack between a buffer's pin and the nearest trunk track jogs on M2 to M5 up to
+       0.7 um from the pin (221 within 0.4 um), past the check's reach of 256 nm. For example
+       ``clk_htree_5_28_out`` reaches ``clk_htree_7_114/A`` through an M4 piece that ends 21 nm
+       outside the reach.
+   * - Track change
+     - 51
+     - A trunk wire moves from one M6 trunk track to the next through a 0.28 um M5 piece and two
+       V5 cuts, away from any pin and any supply shape.
+   * - Supply stack
+     - 22
+     - A supply stack's M6 piece lies on the free track beside the trunk track. The trunk may not
+       pass it at single spacing, so it drops to M4 for about 0.4 um (``clk_feed_out`` at
+       x = 68.0 um, y = 55.44 um, beside a VSS stack at y = 55.504 um).
+
+This is the fourth attempt at the trunk rule. It takes rule b from 10,261 to 344, and the trunk
+now lies where the plan puts it, but the rule is not met. The next steps follow from the kinds
+above: place each H-tree buffer so that its pins lie under a crossing of trunk tracks, keep the
+trunk's track changes on M6 and M7, and block the trunk track segments beside the supply stacks'
+M6 and M7 pieces during routing. Their effect has not been tried.
