@@ -182,8 +182,9 @@ The runs of the back end found these faults of the plan and the flow.
      - The tree builder adds buffer levels under the split clock gates, so the trunk reaches every
        cluster below M6.
      - medium
-     - Open. The tree must end at the split gates.
-     - T1, T2, T2b, rule report of X1 (rule b 10,529)
+     - The tree now ends at the leaf drivers, balanced by size, and its H-tree is the whole trunk.
+       Still open: 344 pieces below M6 at pins, track changes and supply stacks.
+     - T1, T2, T2b, rule report of X1 (rule b 10,529), Y7 (rule b 344)
    * - C4
      - The ECO's hold rounds never offered a path's launching register, whose output is the first
        point of the path, and timed hold with both corners loaded, where the port budgets count from
@@ -193,6 +194,14 @@ The runs of the back end found these faults of the plan and the flow.
        constraints, and its setup and slew are checked in a session with SS alone
        (``flow/eco_hold_setup.tcl``).
      - E7, E8
+   * - C5
+     - Leaf drivers were grouped by count alone, so a clock gate of ten registers spread along the
+       die drove them at 98.4 ps of slew at TT, against sign-off's 60 ps, and four more leaf
+       drivers of 15 registers exceeded it too.
+     - high
+     - Groups are held within 10 um, and the balance neither shrinks a leaf driver whose pins
+       exceed 55 ps at SS nor leaves one over 70 ps. Measured at the tree stage only so far.
+     - W9 (failed), Y11
 
 Review of the clock tree
 ------------------------

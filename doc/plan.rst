@@ -315,9 +315,12 @@ clock pin, and it drives its registers or its SRAM pin directly. The tree is bui
 Leaf drivers
 ^^^^^^^^^^^^
 
-A clock gate of more than 16 registers is cloned once for every group of at most 16 nearby
-registers, and the clones share the enable and the test enable. The registers on a clock port
-with no gate are grouped the same way, at most 16 to a group, and each group gets a leaf buffer.
+A clock gate of more than 16 registers, or of registers more than 10 um apart, is cloned once for
+every group of at most 16 registers within 10 um of each other, and the clones share the enable
+and the test enable. The registers on a clock port with no gate are grouped the same way, and
+each group gets a leaf buffer. The 10 um bound keeps the clock slew at the registers under the
+limit of 60 ps at TT: grouped by count alone, a gate of ten registers spread along the die drove
+them at 98.4 ps (run W9).
 Every leaf driver is placed at the centre of the clock pins that it drives and sized by their
 number (``ICGx1`` to ``ICGx5``, ``BUFx2`` or ``BUFx3``). An SRAM clock pin (25 fF) counts as 40
 register clock pins, so each SRAM gate starts as an ``ICGx5``. Because every gate is a leaf
@@ -327,20 +330,23 @@ driver, its enable has the same time as a register's data less one gate delay.
    :header-rows: 1
 
    * - Clock
-     - Gates
-     - Leaf buffers
+     - Gates (Y7, Y11)
+     - Leaf buffers (Y7, Y11)
      - Registers
      - SRAM clock pins
    * - ``clk``
-     - 788
-     - 64
+     - 788, 1,127
+     - 64, 129
      - 10,334
      - 10
    * - ``hclk``
-     - 8
-     - 1
+     - 8, 9
+     - 1, 1
      - 102
      - 0
+
+Runs Y7 and earlier grouped by count alone. The figures of the depth and the balance below are
+Y7's and were not measured again with the bound.
 
 H-tree
 ^^^^^^
@@ -382,7 +388,8 @@ Y6, Y7). A leaf whose drivers are early on average
 is made one size smaller, and a late one one size larger. A leaf driver early or late against
 the rest of its leaf is resized the same way. Up to eight rounds are run, no cell is resized
 back, and no gate goes more than one size below the size that its load gave it, to keep the
-clock slew limit. On placement estimates this leaves the leaf drivers within about 25 ps of
+clock slew limit. A leaf driver whose clock pins exceed 55 ps at SS is not made smaller, and one
+over 70 ps is made larger, since SS reads about 1.3 times TT (run W9). On placement estimates this leaves the leaf drivers within about 25 ps of
 the median, and the global routes spread ``clk`` over about 50 ps at SS (runs Y6 to Y8), within
 the core skew limit of 80 ps. Four more rounds on the global routes narrowed that only to 48.5 ps
 (run Y9) and cost 5 ps of setup before the repair, so they are not run. The
@@ -416,7 +423,8 @@ The yield rule takes as trunk every clock net from the pin down to the input of 
 above a leaf cluster, where a leaf cluster is a leaf driver with its registers. The rule report
 traces these nets in the netlist. With this tree the trunk is exactly the H-tree down to the
 inputs of the H-tree's leaves: 45 nets of ``clk`` (the port, the feed, the root's T and the Hs of
-levels 1, 3 and 5) and 2 of ``hclk``, fewer where a branch without loads is removed. A leaf buffer
+levels 1, 3 and 5) and 2 of ``hclk``, fewer where a branch without loads is removed (43 and 2
+in run Y7). A leaf buffer
 of ungated registers is a leaf driver and belongs to its cluster, as the rule report's trace
 takes it. The nets from the H-tree's leaves
 to the leaf drivers, and from the leaf drivers to the registers, are not trunk and are routed as

@@ -5,6 +5,13 @@ set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx
 set gate_steps {2 5 10 14}
 set sram_clock_load 40
 
+# Clock slew at SS, in ps
+# Sign-off allows 60 ps at the register clock pins at TT, and SS reads about 1.3 times TT (run
+# W9: 128 against 98 ps at one pin). A leaf driver is not made smaller above the guard, and is
+# made larger above the limit.
+set slew_guard 55.0
+set slew_limit 70.0
+
 # Pick a size by load
 proc sized {sizes steps count suffix} {
     set index 0
@@ -60,6 +67,29 @@ proc cluster_arrivals {} {
     return [dict map {driver values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
 }
 
+# Worst slew at the clock pins that a leaf driver drives, in ps
+proc sink_slew {inst} {
+    set name [$inst getName]
+    set cell ""
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+        set found [sta::find_instance $candidate]
+        if {$found ni {NULL {}} && [[sta::sta_to_db_inst $found] getName] eq $name} {
+            set cell $found
+            break
+        }
+    }
+    if {$cell eq ""} {
+        error "clock tree: no instance $name in the timer's netlist"
+    }
+    set worst 0.0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+    }
+    return $worst
+}
+
 # Resize a leaf or leaf driver by one step
 # A cell is never resized back, which would only swing, and a gate never goes more than one size
 # below the size that its load gives, which would break the slew limit.
@@ -82,6 +112,9 @@ proc resize {inst step} {
     if {$index < $smallest || $index >= [llength $sizes]} {
         return 0
     }
+    if {$step < 0 && [dict exists $::leaf_driver_set $inst] && [sink_slew $inst] > $::slew_guard} {
+        return 0
+    }
     dict set ::last_step $inst $step
     $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index]_ASAP7_75t_$vt]
     return 1
@@ -96,6 +129,14 @@ proc balance_leaf_drivers {leaves rounds estimate} {
     set driver_tolerance 3.0
     set leaf_tolerance 4.0
     set ::last_step {}
+    set ::leaf_driver_set {}
+    foreach leaf $leaves {
+        foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                dict set ::leaf_driver_set [$iterm getInst] 1
+            }
+        }
+    }
     for {set round 1} {$round <= $rounds} {incr round} {
         set means [cluster_arrivals]
         set resized 0
@@ -141,4 +182,19 @@ proc balance_leaf_drivers {leaves rounds estimate} {
         }
         {*}$estimate
     }
+
+    # Upsize every leaf driver whose clock pins exceed the slew limit, whatever the balance
+    set upsized 0
+    dict for {driver unused} $::leaf_driver_set {
+        while {[sink_slew $driver] > $::slew_limit} {
+            set ::last_step {}
+            if {![resize $driver 1]} {
+                puts "Balance: [$driver getName] stays at [format %.1f [sink_slew $driver]] ps of clock slew at its largest size"
+                break
+            }
+            incr upsized
+            {*}$estimate
+        }
+    }
+    puts "Balance: leaf drivers upsized for slew $upsized"
 }

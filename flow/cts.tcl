@@ -75,11 +75,12 @@ proc clock_loads {net} {
 }
 
 # Split the clock gates
-# Each gate is cloned for every group of at most 16 of its registers, and every gate is placed at
-# the centre of the clock pins it drives, so that it drives them directly as a leaf driver. The
-# clones share the enable and the test enable.
-proc split_by_location {iterms size} {
-    if {[llength $iterms] <= $size} {
+# Each gate is cloned for every group of at most 16 of its registers within 10 um of each other,
+# since a gate of ten registers spread along the die drove them at 98 ps of slew at TT (run W9,
+# limit 60 ps). Every gate is placed at the centre of the clock pins it drives, so that it drives
+# them directly as a leaf driver. The clones share the enable and the test enable.
+proc split_by_location {iterms size span} {
+    if {[llength $iterms] <= 1} {
         return [list $iterms]
     }
     set points {}
@@ -89,13 +90,19 @@ proc split_by_location {iterms size} {
     }
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $iterms] <= $size && max($width, $height) <= $span} {
+        return [list $iterms]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
     set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
-        [split_by_location [lrange $sorted $half end] $size]]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [split_by_location [lrange $sorted $half end] $size $span]]
 }
 set group_size 16
+set group_span 10000
 set clones 0
 foreach inst [$block getInsts] {
     if {![regexp {^ICGx\d+_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt]} {
@@ -106,7 +113,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set index 0
-    foreach group [split_by_location [clock_loads $gated_net] $group_size] {
+    foreach group [split_by_location [clock_loads $gated_net] $group_size $group_span] {
         set master [sized $gate_sizes $gate_steps [clock_load $group] $vt]
         if {$index == 0} {
             set gate $inst
@@ -132,8 +139,8 @@ foreach inst [$block getInsts] {
 puts "Clock gates cloned: $clones"
 
 # Give the ungated registers leaf buffers
-# Registers on a clock port are grouped by location, at most 16 to a group, and each group gets
-# a buffer at its centre. The gates and these buffers are the leaf drivers.
+# Registers on a clock port are grouped by location, as a gate's are, and each group gets a
+# buffer at its centre. The gates and these buffers are the leaf drivers.
 set leaf_drivers {}
 foreach port {clk hclk} {
     set port_net [[$block findBTerm $port] getNet]
@@ -146,7 +153,7 @@ foreach port {clk hclk} {
         }
     }
     set index 0
-    foreach group [split_by_location $ungated $group_size] {
+    foreach group [split_by_location $ungated $group_size $group_span] {
         set buffer [add_cell ${port}_leaf_$index [sized $buffer_sizes {8} [llength $group] L] {*}[centre_of $group]]
         set net [add_net ${port}_leaf_${index}_out]
         [$buffer findITerm Y] connect $net

@@ -571,3 +571,55 @@ Bench runs are ``signoff run`` on the RTL, with the checks named.
      - 5381ad6
      - ``.ci/run`` on a clean clone with an empty HOME, ``NUM_CORES`` = 8
      - passed in 19 min 29 s, early sign-off PARTIAL with 4 passed
+
+Clock tree ending at the leaf drivers, and DRC windows of release 1.1
+---------------------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What was run
+     - Result
+     - Record
+   * - Y1 to Y6
+     - fbdede1 to d9fe791, trial copies on 4 threads
+     - tree and global-route stages on X2's placement, depth, buffer spacing, clock wire estimate
+       and balance limits changed one at a time
+     - seven levels with a buffer on every second level; no trunk net off M6 and M7 at global
+       route from Y5 on; 2,393 hold buffers after the tree (Y6)
+     - clock_tree.rst
+   * - Y7
+     - d9fe791
+     - ``make gds`` in the development build from X2's placement, then ``make checks``
+     - routed with 0 violations; setup +26.55 ps, hold +2.31 ps in the finish stage; core skew 55.5
+       and 38.6 ps; rule report a 0, b 344, c 0
+     - clock_tree.rst
+   * - W9
+     - d9fe791 database, sign-off configuration of 6849f9c
+     - whole ``signoff run`` on Y7's build, with its own output folder
+     - ``SIGNOFF FAIL``: 27 passed (LVS and DRC among them); clock slew 98.4 ps at TT on 40 of 10,437
+       pins against 60 ps, and cell area, power and wire length differ from W6's record; setup
+       +26.55 ps, hold +2.31 ps at FF, power 28.47 mW, IR 1.29%
+     - clock_tree.rst
+   * - Y8 to Y10
+     - 6849f9c and its working copy, trial copies on 4 threads
+     - M6 estimate with the SRAM gates sized for their pins (Y8), balance on the global routes (Y9),
+       balance moved to ``flow/balance.tcl`` (Y10)
+     - Y8: 2,710 hold buffers after the tree; Y9: spread 50.6 to 48.5 ps, setup 5 ps worse,
+       repair stopped on ``EST-0104``; Y10: repeats Y8's tree, setup +35.80 and hold +4.34 at FF
+       after the global-route repair
+     - clock_tree.rst
+   * - D1 to D21
+     - release 1.1 database (X2)
+     - ``signoff run --only drc --seed N`` for 21 further draws of 41 windows
+     - 189 of 204 windows checked with W6's draw, DRC passes in every draw, no rule beyond the stock
+       classes
+     - drc_windows.rst
+   * - Y11
+     - flow of this record's commit, trial copy on 4 threads
+     - tree stage on X2's placement with groups held within 10 um and the slew guard of the balance
+     - 1,256 leaf drivers (852 before), spread -29.7 to +38.1 ps at SS on placement estimates; not
+       routed
+     - clock_tree.rst

@@ -263,8 +263,85 @@ three kinds, sorted by their distance to the net's own pins and to the supply sh
        pass it at single spacing, so it drops to M4 for about 0.4 um (``clk_feed_out`` at
        x = 68.0 um, y = 55.44 um, beside a VSS stack at y = 55.504 um).
 
+The pin-access pieces belong to 66 of the 296 connected H-tree buffer pins. At one of them
+(``clk_htree_7_114/A``) the trunk arrives on M6 on its own track and drops through a V5 0.3 um
+beyond the pin, next to an M5 VSS strap. Yet only 35 of the 66 pins lie within 0.6 um of an M5
+strap, about the share of all 296 (134), so the straps alone do not explain the jogs, and the
+router's choice of access point was not traced further.
+
 This is the fourth attempt at the trunk rule. It takes rule b from 10,261 to 344, and the trunk
 now lies where the plan puts it, but the rule is not met. The next steps follow from the kinds
 above: place each H-tree buffer so that its pins lie under a crossing of trunk tracks, keep the
 trunk's track changes on M6 and M7, and block the trunk track segments beside the supply stacks'
 M6 and M7 pieces during routing. Their effect has not been tried.
+
+Sign-off of Y7 (W9)
+-------------------
+
+W9 was a whole ``signoff run`` on Y7's build with its own output folder. Its first attempt read
+release 1.1's GDS, because make had not rebuilt the GDS after the finish stage (fixed in db6a9e6),
+and failed LVS; it was stopped, the GDS was streamed again, and W9 was run once more::
+
+   FAIL  clocks       14 of 16 items passed, 2165 s
+           fail slew/func/TT: 98.433 ps (at most 60), u_extrap/buffer_pos[55]$_DFF_P_/CLK; 40 of 10437 pins over
+   FAIL  record       17 of 20 items passed, 0 s
+   SIGNOFF FAIL gms (not signed off): 27 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - W6 (release 1.1)
+     - W9 (Y7)
+   * - Setup at SS, ps
+     - +9.81
+     - +26.55
+   * - Hold at FF, TT and SS, ps
+     - +2.17, +8.6, +17.1
+     - +2.31, +7.9, +14.1
+   * - Port skew of ``clk`` at SS, ps
+     - 17.3
+     - 18.3
+   * - Cell area as sign-off measures it, um2
+     - 9,765
+     - 8,640
+   * - Power, mW
+     - 32.37
+     - 28.47
+   * - IR drop
+     - 1.66%
+     - 1.29%
+   * - Wire length, um
+     - 416,873
+     - 381,300
+   * - Mutants killed, all and control
+     - 93%, 95%
+     - 90%, 95%
+
+The ``record`` check compares the run's figures with ``runs/signoff.csv``, which holds W6's; a
+release run writes them again. The clock slew is a fault of the tree. The worst pin is driven by
+``u_extrap/u_buffer_gate/u_icg``, an ``ICGx5`` whose ten registers lie far apart: the gate was not
+split, because splitting went by count alone. A session on the finished database at TT with the
+SS parasitics read 98.4 ps there too, and 128.1 ps at SS. It put the other pins over 60 ps
+under four more leaf drivers of 15 registers each, a gate (``ICGx5``, 62.3 ps) and three leaf
+buffers (``BUFx12f``, ``BUFx4f`` and ``BUFx2``, 60.5 to 67.2 ps), so the spread of a group
+matters more than the size that the balance chose.
+
+Groups within 10 um (Y11)
+-------------------------
+
+Y11 ran the tree stage of the flow after W9 on X2's placement, on 4 threads. Groups of registers
+are now split until they are within 10 um, and the balance neither shrinks a leaf driver whose
+clock pins exceed 55 ps at SS nor leaves one above 70 ps::
+
+   Clock gates cloned: 1061
+   Leaf drivers on clk: 1256, 129 of them buffers
+   H-tree of clk: 7 levels, 1256 leaf drivers on 109 leaves
+   Balance round 8 on clk: leaf drivers 1256, target 254.8 ps, -29.7 to +38.1 ps
+   Balance: leaf drivers upsized for slew 1
+
+The bound adds 404 leaf drivers, 11.5 to a leaf on average, so more leaves hand drivers on and
+the spread after the balance grows from -19.4 to +24.4 ps (Y8) to -29.7 to +38.1 ps. The slew
+pass found only one driver over 70 ps, but it works on placement estimates, which price the
+register nets at M6, so it is a guard and not the check. Neither the clock slew nor the skew of
+this tree has been measured on routed wires yet.
