@@ -620,6 +620,6 @@ Clock tree ending at the leaf drivers, and DRC windows of release 1.1
    * - Y11
      - flow of this record's commit, trial copy on 4 threads
      - tree stage on X2's placement with groups held within 10 um and the slew guard of the balance
-     - 1,256 leaf drivers (852 before), spread -29.7 to +38.1 ps at SS on placement estimates; not
-       routed
+     - 1,256 leaf drivers (852 before), spread -29.7 to +38.1 ps at SS on placement estimates,
+       3,670 hold buffers after the tree (Y8: 2,710); not routed
      - clock_tree.rst

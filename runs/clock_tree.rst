@@ -344,4 +344,6 @@ The bound adds 404 leaf drivers, 11.5 to a leaf on average, so more leaves hand 
 the spread after the balance grows from -19.4 to +24.4 ps (Y8) to -29.7 to +38.1 ps. The slew
 pass found only one driver over 70 ps, but it works on placement estimates, which price the
 register nets at M6, so it is a guard and not the check. Neither the clock slew nor the skew of
-this tree has been measured on routed wires yet.
+this tree has been measured on routed wires yet. The wider spread costs hold buffers: the repair
+after the tree added 3,670, against Y8's 2,710, and ended at setup +30.62 ps at SS (30 ps
+margin) and hold -0.83 ps at FF, in 10,549 um2 of cells.
