@@ -621,5 +621,6 @@ Clock tree ending at the leaf drivers, and DRC windows of release 1.1
      - flow of this record's commit, trial copy on 4 threads
      - tree stage on X2's placement with groups held within 10 um and the slew guard of the balance
      - 1,256 leaf drivers (852 before), spread -29.7 to +38.1 ps at SS on placement estimates,
-       3,670 hold buffers after the tree (Y8: 2,710); not routed
+       3,670 hold buffers after the tree (Y8: 2,710); skew on the global routes 69.2 ps at SS
+       (Y8: 50.6 ps); not routed in detail
      - clock_tree.rst

@@ -347,3 +347,15 @@ register nets at M6, so it is a guard and not the check. Neither the clock slew 
 this tree has been measured on routed wires yet. The wider spread costs hold buffers: the repair
 after the tree added 3,670, against Y8's 2,710, and ended at setup +30.62 ps at SS (30 ps
 margin) and hold -0.83 ps at FF, in 10,549 um2 of cells.
+
+Y11's global-route stage, on 8 threads, left no trunk net off M6 and M7 but read a wider skew
+than Y8's before its repair::
+
+   Trunk guides: 46 nets, 0 with guides below M6 away from their pins, 0 without guides
+   clock_arrival clk ss pins 10340 min 228.0 max 297.2 mean 260.5 skew 69.2
+   clock_arrival clk ff pins 10340 min 133.4 max 170.6 mean 153.4 skew 37.2
+
+That is 69.2 ps at SS against Y8's 50.6 ps and the limit of 80 ps, so the 10 um bound as it
+stands trades the slew fault for a skew margin of about 10 ps. A looser bound, or fewer handoffs
+between leaves, must be weighed on routed wires before the release build. The repair of this
+stage was not waited for.
