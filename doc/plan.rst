@@ -450,6 +450,27 @@ routing stage route that way. After each global route the trunk nets whose guide
 M7 away from their pins are counted, and detailed routing starts only from a global route without
 overflow and without such a net.
 
+The trunk is routed in detail first, alone, in a session of its own (``flow/route_trunk.tcl`` and
+``flow/trunk_route.tcl``). Routed with every other net, or alone without help, it kept over 300
+pieces that the rule does not allow, nearly all of them below M6 (runs Y7 and R1 in the clock
+tree run record): via stacks that jog past the reach of their pin, track changes through M5, and
+drops under supply stacks. For the trunk's session every other net's guides are set aside, and
+temporary obstructions leave the trunk only the shapes that the rule allows:
+
+- M1 to M5 are closed except within 240 nm of each trunk pin, 16 nm inside the rule's reach of
+  256 nm. A buffer's input and output belong to two trunk nets, and the rule counts a piece
+  only against its own net's pins, so where two nets' windows overlap each is cut back to 20 nm
+  short of the line halfway between their pins.
+- On M6 and M7, each trunk track beside a supply stack's piece is closed for 100 nm past the
+  piece's ends, since the trunk may not pass it at single spacing.
+
+A track change must then go through M7 on a trunk track. The obstructions are removed, the guides
+put back, and the database written. The router reads obstructions only when it first reads the
+design, so the trunk's session cannot share a session with the global route, whose pin access
+reads the design first (run Y12 lost its obstructions so), nor with the routing of the other
+nets (``flow/route_detail.tcl``), which routes them around the finished trunk and reports how many
+trunk nets it changed.
+
 Signal wires are estimated at 50.4 ohm/um and 0.186 fF/um, the totals of the extracted signal nets
 of run F1 over their placement estimate (run L1). The platform's layer values, weighted by the
 layers that the router used, gave 32.5 ohm/um and 0.172 fF/um and left 70 ps of setup to be lost

@@ -1,4 +1,4 @@
-# Routing
+# Routing: global route
 
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/trunk.tcl
@@ -24,7 +24,6 @@ set_global_routing_layer_adjustment M2-M7 0.10
 pin_access
 file delete -force $reports/route_congestion.rpt
 global_route -allow_congestion -congestion_report_file $reports/route_congestion.rpt -verbose
-write_db $build_dir/5_2_grt.odb
 write_guides $build_dir/route.guide
 set overflow_marks 0
 if {[file exists $reports/route_congestion.rpt]} {
@@ -50,53 +49,12 @@ if {[check_antennas -report_file $reports/grt_antennas.rpt]} {
     check_placement -verbose
 }
 
-# Route in detail
-# The router's result depends on its thread count, so the count is fixed.
-set_thread_count 8
-detailed_route -output_drc $reports/route_drc.rpt -output_maze $build_dir/route_maze.log \
-    -drc_report_iter_step 10 -verbose 1
-
-# Save the routed database before the checks
-write_db $build_dir/5_route.odb
-
-# Count the violations that are left
-set violations 0
-set drc_file [open $reports/route_drc.rpt]
-foreach line [split [read $drc_file] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-        incr violations
-    }
-}
-close $drc_file
-puts "Detailed route: $violations violations"
-
-# Check antennas, opens and the clock trunk
-check_antennas -report_file $reports/route_antennas.rpt
-set trunk_problems [check_trunk $trunk $reports/route_trunk.rpt]
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-        continue
-    }
-    if {[$net getWire] eq "NULL"} {
-        incr unrouted
-    }
-}
-puts "Unrouted nets: $unrouted"
-
-# Write the summary
-sta::redirect_file_begin $reports/route_summary.rpt
-puts "Routing summary, written by flow/route.tcl"
-puts "grt_congested_edges $overflow_marks"
-puts "grt_trunk_nets_off_M6_M7 $guides_off"
-puts "drc_violations $violations"
-puts "unrouted_nets $unrouted"
-puts "trunk_problems $trunk_problems"
-report_design_area
-sta::redirect_file_end
-
-# Report what is left
-# Sign-off and the rule report judge what remains, so an open item does not stop the flow.
-if {$violations || $unrouted || $trunk_problems || $overflow_marks} {
-    puts "Warning: route left $overflow_marks congested edges, $violations violations, $unrouted unrouted nets and $trunk_problems trunk pieces off the rule"
-}
+# Save the global route for the detailed passes
+# Each detailed pass runs in a session of its own (see flow/trunk_route.tcl), and reads the guides
+# from the database.
+write_db $build_dir/5_2_grt.odb
+set summary [open $reports/route_grt_summary.rpt w]
+puts $summary "Global route of the routing stage, written by flow/route.tcl"
+puts $summary "grt_congested_edges $overflow_marks"
+puts $summary "grt_trunk_nets_off_M6_M7 $guides_off"
+close $summary

@@ -1,0 +1,272 @@
+# Detailed routing of the clock trunk ahead of every other net
+#
+# The trunk is routed in detail alone, in a session of its own, with temporary obstructions that
+# leave it only the shapes that the trunk rule allows: below M6 it may run only within a window
+# around each of its own pins, and on M6 and M7 the trunk tracks beside a supply stack's pieces
+# are closed. Every other net's guides are set aside for that pass and put back after it, with
+# the obstructions removed, so that the next session routes the rest around the finished trunk.
+# The router reads obstructions only when it first reads the design, so the pass cannot share a
+# session with the global route's pin access or with the routing of the other nets.
+
+# Windows around the pins of the trunk nets
+# The rule allows a piece below M6 only inside the reach of one of its own net's pins, so where
+# the window of a pin overlaps that of another trunk net's pin, as at a buffer's input and
+# output, it is cut back to short of the line halfway between the two pins, and a gap of
+# obstruction stays between them.
+proc trunk_pin_windows {trunk margin gap} {
+    set pins {}
+    foreach net $trunk {
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend pins [list $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                set box [$bpin getBBox]
+                lappend pins [list $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set windows {}
+    foreach pin $pins {
+        lassign $pin net px0 py0 px1 py1
+        set wx0 [expr {$px0 - $margin}]
+        set wy0 [expr {$py0 - $margin}]
+        set wx1 [expr {$px1 + $margin}]
+        set wy1 [expr {$py1 + $margin}]
+        foreach other $pins {
+            lassign $other other_net ox0 oy0 ox1 oy1
+            if {$other_net eq $net} {
+                continue
+            }
+            if {$ox0 - $margin >= $wx1 || $ox1 + $margin <= $wx0 || $oy0 - $margin >= $wy1 || $oy1 + $margin <= $wy0} {
+                continue
+            }
+            # Cut along the axis that separates the two pins more
+            set dx [expr {max($ox0 - $px1, $px0 - $ox1)}]
+            set dy [expr {max($oy0 - $py1, $py0 - $oy1)}]
+            if {$dx >= $dy} {
+                if {$ox0 >= $px1} {
+                    set wx1 [expr {min($wx1, ($px1 + $ox0) / 2 - $gap / 2)}]
+                } else {
+                    set wx0 [expr {max($wx0, ($ox1 + $px0) / 2 + $gap / 2)}]
+                }
+            } else {
+                if {$oy0 >= $py1} {
+                    set wy1 [expr {min($wy1, ($py1 + $oy0) / 2 - $gap / 2)}]
+                } else {
+                    set wy0 [expr {max($wy0, ($oy1 + $py0) / 2 + $gap / 2)}]
+                }
+            }
+        }
+        lappend windows [list $wx0 $wy0 $wx1 $wy1]
+    }
+    return $windows
+}
+
+# Rectangles that cover an area outside a set of windows
+# The area is cut into bands at every window edge, and each band into the spans between the
+# windows that cover it.
+proc area_outside {area windows} {
+    lassign $area ax0 ay0 ax1 ay1
+    set ys [list $ay0 $ay1]
+    foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        lappend ys [expr {max($ay0, min($ay1, $y0))}] [expr {max($ay0, min($ay1, $y1))}]
+    }
+    set ys [lsort -integer -unique $ys]
+    set rects {}
+    for {set index 0} {$index < [llength $ys] - 1} {incr index} {
+        set band_low [lindex $ys $index]
+        set band_high [lindex $ys [expr {$index + 1}]]
+        set spans {}
+        foreach window $windows {
+            lassign $window x0 y0 x1 y1
+            if {$y0 <= $band_low && $y1 >= $band_high} {
+                lappend spans [list [expr {max($ax0, $x0)}] [expr {min($ax1, $x1)}]]
+            }
+        }
+        set x $ax0
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span span_low span_high
+            if {$span_low > $x} {
+                lappend rects [list $x $band_low $span_low $band_high]
+            }
+            set x [expr {max($x, $span_high)}]
+        }
+        if {$x < $ax1} {
+            lappend rects [list $x $band_low $ax1 $band_high]
+        }
+    }
+    return $rects
+}
+
+# Boxes of the supply wires and vias on M6 and M7
+proc supply_boxes_on {layer_names} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia]} {
+                    set via [$sbox getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$sbox getBlockVia]
+                    }
+                    lassign [$sbox getViaXY] x y
+                    foreach box [$via getBoxes] {
+                        set layer [$box getTechLayer]
+                        if {$layer ne "NULL" && [$layer getName] in $layer_names} {
+                            lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                        }
+                    }
+                } elseif {[[$sbox getTechLayer] getName] in $layer_names} {
+                    lappend boxes [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                }
+            }
+        }
+    }
+    return $boxes
+}
+
+# Close the trunk tracks beside supply shapes
+# A trunk track is closed along a supply shape that touches the minimum-width footprint of either
+# neighbouring track, lengthened by a margin at both ends. Returns the obstructions.
+proc close_tracks_beside_supply {margin} {
+    global reserved_tracks track_period trunk_phase
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set obstructions {}
+    foreach box [supply_boxes_on {M6 M7}] {
+        lassign $box layer_name x0 y0 x1 y1
+        set data [dict get $reserved_tracks $layer_name]
+        set origin [dict get $data origin]
+        set pitch [dict get $data pitch]
+        set half [expr {[dict get $data width] / 2}]
+        if {[dict get $data axis] eq "y"} {
+            lassign [list $y0 $y1 $x0 $x1] low high start end
+        } else {
+            lassign [list $x0 $x1 $y0 $y1] low high start end
+        }
+        set first [expr {int(floor(double($low - $origin) / $pitch)) - 2}]
+        set last [expr {int(ceil(double($high - $origin) / $pitch)) + 2}]
+        for {set index $first} {$index <= $last} {incr index} {
+            if {$index % $track_period != $trunk_phase} {
+                continue
+            }
+            set centre [expr {$origin + $index * $pitch}]
+            set touches 0
+            foreach side [list [expr {$centre - $pitch}] $centre [expr {$centre + $pitch}]] {
+                if {$side + $half > $low && $side - $half < $high} {
+                    set touches 1
+                }
+            }
+            if {!$touches} {
+                continue
+            }
+            set s [expr {$start - $margin}]
+            set e [expr {$end + $margin}]
+            if {[dict get $data axis] eq "y"} {
+                set rect [list $s [expr {$centre - $half}] $e [expr {$centre + $half}]]
+            } else {
+                set rect [list [expr {$centre - $half}] $s [expr {$centre + $half}] $e]
+            }
+            lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$rect]
+        }
+    }
+    return $obstructions
+}
+
+# Set guides aside, and put them back
+proc set_guides_aside {nets} {
+    set saved {}
+    foreach net $nets {
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend saved [list $net [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+                [$box xMax] [$box yMax] [$guide isCongested]]
+            odb::dbGuide_destroy $guide
+        }
+    }
+    return $saved
+}
+proc put_guides_back {saved} {
+    foreach item $saved {
+        lassign $item net layer via_layer x0 y0 x1 y1 congested
+        set rect [odb::new_Rect $x0 $y0 $x1 $y1]
+        odb::dbGuide_create $net $layer $via_layer $rect $congested
+        odb::delete_Rect $rect
+    }
+}
+
+# Route the trunk alone
+# pin_margin: how far the lower layers stay open around each trunk pin, inside the rule's reach.
+# pin_gap: the obstruction left between the windows of two nets.
+# beside_margin: how far a closed trunk track reaches past the end of the supply shape.
+# The pass runs at most max_iterations of the router's repair.
+proc route_trunk_pass {trunk pin_margin pin_gap beside_margin max_iterations drc_report} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set members {}
+    foreach net $trunk {
+        dict set members $net 1
+    }
+    set others [lmap net [$block getNets] {expr {[dict exists $members $net] ? [continue] : $net}}]
+    set saved [set_guides_aside $others]
+
+    # Close everything below M6 outside the windows, and the tracks beside the supply
+    set die [$block getDieArea]
+    set windows [trunk_pin_windows $trunk $pin_margin $pin_gap]
+    set rects [area_outside [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $windows]
+    set obstructions {}
+    foreach layer_name {M1 M2 M3 M4 M5} {
+        set layer [$tech findLayer $layer_name]
+        foreach rect $rects {
+            lappend obstructions [odb::dbObstruction_create $block $layer {*}$rect]
+        }
+    }
+    set below [llength $obstructions]
+    set beside [close_tracks_beside_supply $beside_margin]
+    lappend obstructions {*}$beside
+    puts "Trunk pass: [llength $trunk] nets, [llength $saved] guides of other nets set aside,\
+        [llength $windows] pin windows open below M6, $below obstructions there,\
+        [llength $beside] on trunk tracks beside supply shapes"
+
+    detailed_route -output_drc $drc_report -droute_end_iter $max_iterations -verbose 1
+
+    # Put the obstructions and guides back as they were
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    put_guides_back $saved
+    puts "Trunk pass: obstructions removed and [llength $saved] guides put back"
+}
+
+# A net's wire as a list of its points and vias, to tell whether a later pass changed it
+proc wire_signature {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return ""
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set items {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            lappend items [list [[$decoder getLayer] getName] {*}[lrange [$decoder getPoint] 0 1]]
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+            lappend items [[$decoder getTechVia] getName]
+        } elseif {$op == $odb::dbWireDecoder_VIA} {
+            lappend items [[$decoder getVia] getName]
+        }
+    }
+    return [lsort $items]
+}
