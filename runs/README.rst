@@ -624,3 +624,38 @@ Clock tree ending at the leaf drivers, and DRC windows of release 1.1
        3,670 hold buffers after the tree (Y8: 2,710); skew on the global routes 69.2 ps at SS
        (Y8: 50.6 ps); not routed in detail
      - clock_tree.rst
+   * - R1 to R5
+     - working copies of 3c60e55's trunk pass, trial copies on 4 and 8 threads
+     - the trunk alone routed in detail on Y7's (R1 to R4) and Y12's (R5) global route, with
+       obstructions added step by step, then ``scripts/check_rules.tcl``
+     - rule b 337 alone, 51 with pin windows and closed tracks beside the supply, 26 with the
+       windows cut between nets; two passes in one session lost their obstructions (R4), and M5
+       bands round the trunk tracks left 254 router violations (R5)
+     - clock_tree.rst
+   * - Y12
+     - bebbef9 with a trunk pass in the global route's session, trial copy on 8 threads; then
+       ``make`` of the ECO, finish, GDS and views in the development build
+     - routing stage on Y11's global route
+     - 0 router violations, 0 unrouted nets; rule b 336, since the pass ran without its
+       obstructions; setup +31.60 ps, hold +2.59 ps at FF after 8 hold swaps
+     - clock_tree.rst
+   * - W10
+     - Y12's build, sign-off configuration of 3c60e55
+     - whole ``signoff run`` with its own output folder, 4 threads
+     - ``SIGNOFF FAIL``: 27 passed, clocks among them (clock slew 45.12 ps, clock skew 57.2 ps);
+       signal slew 0.3615 ns at FF on scan enable pins of ``u_calo_write``'s gate clones (limit
+       0.32 ns); record differs from W6's
+     - clock_tree.rst
+   * - Y13
+     - bebbef9 with groups within 20 um, trial copy on 3 and 4 threads
+     - tree and global-route stages on X2's placement
+     - 947 leaf drivers; skew on the global routes 54.0 ps at SS, 27.5 ps at FF; worst clock pin
+       51.5 ps at TT on the global routes; not routed
+     - clock_tree.rst
+   * - Y14
+     - 3c60e55, trial copy on 8 threads
+     - trunk pass and detailed route on Y12's global route, then ``scripts/check_rules.tcl``
+     - 0 router violations, 0 unrouted nets, 2 of 46 trunk nets changed by the second pass; rule b
+       18 after the trunk pass and 22 routed (Y12: 336), rules a and c 0
+     - clock_tree.rst
+

@@ -359,3 +359,161 @@ That is 69.2 ps at SS against Y8's 50.6 ps and the limit of 80 ps, so the 10 um 
 stands trades the slew fault for a skew margin of about 10 ps. A looser bound, or fewer handoffs
 between leaves, must be weighed on routed wires before the release build. The repair of this
 stage was not waited for.
+
+Trunk routed first (R1 to R5, Y12 to Y15, W10)
+-----------------------------------------------
+
+Routed with every other net, the trunk kept 344 rule b pieces in Y7. Runs R1 to R4 routed the
+trunk alone in detail on Y7's global route (the routing stage's ``5_2_grt.odb`` at d9fe791), with
+every other net's guides removed, on 4 threads, and counted rule b on the result with
+``scripts/check_rules.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Trunk pass
+     - Rule b
+   * - R1
+     - alone, no obstruction
+     - 337
+   * - R2
+     - M1 to M5 closed outside 240 nm of every trunk pin; trunk tracks closed beside supply pieces
+     - 51
+   * - R3
+     - as R2, with each window cut back where it meets another trunk net's window, 40 nm apart
+     - 26
+   * - R4
+     - the trunk nets of even depth, then those of odd depth, in one session
+     - stopped: the router did not read the second pass's obstructions
+
+R1 shows that the other nets do not cause the pieces: the router makes them on its own. In R2 the
+open areas of a buffer's input and output windows joined, and the router reached a pin through
+the other net's window, which the rule does not count as the net's own. R3 cut the windows apart.
+Of its 26 pieces, two groups are shorts into the obstructions that the router left after its
+last iteration, at ``clk_htree_5_30/A`` and ``clk_htree_0_0/A``, whose windows it could not use,
+and one is a track change through M4 and M5 inside another net's window (``clk_htree_3_5_out``
+inside that of ``clk_htree_5_20/Y``).
+
+The router reads the obstructions only when it first reads the design within a session, and pin
+access reads it too. Y12 ran the routing stage with the trunk pass in the global route's session
+(trial copy of Y11's tree on 8 threads), so the pass ran without its obstructions: rule b 336 on
+the routed database. The detailed route of the other nets changed 1 of the 46 trunk nets, left 0
+violations and 0 unrouted nets, and took 39 minutes. The flow now routes the trunk in a session
+of its own (3c60e55).
+
+Two passes by depth parity, each in a session of its own, were tried on Y12's global route. The
+even pass left its 11 nets clean, but the odd pass held 65 to 71 violations and grew past 30 GB
+in its third iteration, and was killed twice. It was dropped; its cause was not traced.
+
+Y14 ran the routing stage of 3c60e55 from its trunk pass on, on Y12's global route (trial copy,
+8 threads). The trunk pass left 2 router violations after its 20 iterations and took 10 minutes;
+rule b counted 18 on its database. The detailed route of the other nets then left 0 violations
+and 0 unrouted nets, changed 2 of the 46 trunk nets, and rule b counted 22 on the routed
+database (Y12: 336)::
+
+   Trunk: 46 nets, M6 and M7 1998.5 um, below M6 32.6 um with 0 pieces over 1.0 um, 0 pieces off the trunk tracks
+   Rule a: 0 violations
+   Rule b: 22 violations
+   Rule c: 0 violations
+
+The 22 lie on four nets, all below M6 and next to H-tree buffers, of the kinds that R3 left:
+
+- ``clk_feed_out`` reaches ``clk_htree_0_0/A`` through M2 to M5 beside the buffer's output pin,
+  where the trunk pass had shorted into its obstructions: the input's window holds no usable
+  way up past the root's own H bar.
+- ``clk_htree_3_5_out`` and ``clk_htree_3_1_out`` change M6 trunk tracks through M4 and M5
+  inside the window of a level-5 buffer's output, whose net is another.
+- ``clk_htree_3_7_out`` was rerouted by the detailed route of the other nets into the output
+  window of ``clk_htree_5_30``.
+
+R5 tried, on Y12's global route, to stop track changes below M6 by leaving M5 open only within
+100 nm of each M6 trunk track inside a window. The router then kept 242 M5 spacing violations
+against the obstructions, 254 violations in all after four iterations, and R5 was stopped. The
+remaining pieces need each net's lower layers confined to its own windows, which the shared
+obstructions of one pass cannot do; the two-pass attempt above is the way, once its memory growth
+is understood.
+
+Groups within 20 um (Y13)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Y13 ran the tree and global-route stages of Y11 with groups split until they lie within 20 um
+(trial copy, 3 and 4 threads): 947 leaf drivers on 106 leaves, a spread of -22.8 to +27.2 ps at
+SS on placement estimates, 3,321 hold buffers after the tree and 2,011 on the global routes. Its
+global routes read ``clk`` at 54.0 ps of skew at SS and 27.5 ps at FF, against Y11's 69.2 and
+37.2 ps. A separate session timed the clock pins at TT on each trial's global routes, after
+routing them globally again with the stage's settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Worst clock pin at TT on the global routes
+     - Pins over 60 ps
+     - Sign-off on the routed layout
+   * - Y10 (no bound)
+     - 78.3 ps, ``u_extrap/u_buffer_gate/u_icg``
+     - 38
+     - W9 (Y7, the same kind of tree): 98.4 ps, 40 pins
+   * - Y11 (10 um)
+     - 44.6 ps
+     - 0
+     - W10 (Y12): 45.12 ps
+   * - Y13 (20 um)
+     - 51.5 ps, ``clk_leaf_15``
+     - 0
+     - not routed
+
+The 20 um bound may hold the clock slew with less skew, but it was not routed, so the flow keeps
+10 um.
+
+Sign-off of Y12 (W10)
+~~~~~~~~~~~~~~~~~~~~~
+
+Y12's routed database went through the ECO, the finish stage, the GDS and the views in the
+development build (``make`` with the earlier stages held), and W10 ran a whole ``signoff run`` on
+it with its own output folder, on 4 threads::
+
+   PASS  clocks       16 of 16 items passed, 2380 s
+   FAIL  electrical   7 of 13 items passed, 769 s
+           fail slew/func/SS: 24 pins over; worst u_calo_write/u_port_gate/u_icg_clone29/SE 0.35 ns (at most 0.32), ...
+           fail slew/func/FF: 26 pins over; worst u_calo_write/u_port_gate/u_icg_clone29/SE 0.3615 ns (at most 0.32), ...
+   FAIL  record       16 of 20 items passed, 0 s
+   SIGNOFF FAIL gms (not signed off): 27 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - W9 (Y7)
+     - W10 (Y12)
+   * - Clock slew, ps (limit 60)
+     - 98.4 at TT
+     - 45.12
+   * - Sign-off's clock skew and port skew figures, ps (port bar 49.9)
+     - 54.6, 18.3
+     - 57.2, 29.4
+   * - Setup at SS, ps
+     - +26.55
+     - +31.60
+   * - Hold at FF, TT and SS, ps
+     - +2.31, +7.9, +14.1
+     - +2.59, +9.06, +18.43
+   * - Power, IR drop
+     - 28.47 mW, 1.29%
+     - 29.24 mW, 1.35%
+   * - Cell area, wire length
+     - 8,640 um2, 381,298 um
+     - 8,779 um2, 382,581 um
+   * - DRC, LVS
+     - pass (16,907 stock markers)
+     - pass (16,269 stock markers)
+
+The groups within 10 um end the clock slew fault: the worst clock pin is 45.12 ps. Sign-off's
+clock skew figure is 57.2 ps, below the 69.2 ps that the global routes read at SS; the core skew
+check of ``make checks`` was not run on Y12. The new fault
+is signal slew on the scan enable of the gate clones of ``u_calo_write``: each clone of
+``u_port_gate`` and ``u_write_gate`` takes the original's SE net, and one such net has 48 pins over
+46 um by 22 um behind a ``BUFx16f``. The global-route repair keeps slew a fifth below the limit,
+but these nets read up to 41% more once routed. The record check fails because the figures differ
+from W6's.
