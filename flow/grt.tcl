@@ -61,13 +61,15 @@ sta::redirect_file_end
 
 # Repair on global-route parasitics
 # The margins cover what the detailed router adds to the global routes (run L1): setup at SS
-# by the measured loss, slew by a fifth, hold at FF by 8 ps. Run E4 read hold at FF 4.7 ps worse
+# by the measured loss, slew by 35%, hold at FF by 8 ps. With a fifth of slew margin the scan
+# enable nets of the split clock gates reached 0.3615 ns at FF once routed, 41% over the 0.256 ns
+# aimed for and over the limit of 0.32 ns (run W10); with 35% no pin was over (run Y15). Run E4 read hold at FF 4.7 ps worse
 # on the extracted routes than G1 did on the global routes after a repair with 3 ps of margin
 # (+2.7 to -1.97 ps), so 3 ps was short.
 set grt_setup_margin [expr {[info exists ::env(GRT_SETUP_MARGIN)] ? $::env(GRT_SETUP_MARGIN) : 40}]
 set grt_hold_margin 8
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 35 -cap_margin 10
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $grt_hold_margin
 
