@@ -450,25 +450,29 @@ routing stage route that way. After each global route the trunk nets whose guide
 M7 away from their pins are counted, and detailed routing starts only from a global route without
 overflow and without such a net.
 
-The trunk is routed in detail first, alone, in a session of its own (``flow/route_trunk.tcl`` and
-``flow/trunk_route.tcl``). Routed with every other net, or alone without help, it kept over 300
-pieces that the rule does not allow, nearly all of them below M6 (runs Y7 and R1 in the clock
-tree run record): via stacks that jog past the reach of their pin, track changes through M5, and
-drops under supply stacks. For the trunk's session every other net's guides are set aside, and
-temporary obstructions leave the trunk only the shapes that the rule allows:
+The trunk is routed in detail first, alone, in two passes of their own (``flow/route_trunk.tcl``
+and ``flow/trunk_route.tcl``). Routed with every other net, or alone without help, it kept over
+300 pieces that the rule does not allow, nearly all of them below M6 (runs Y7 and R1 in the
+clock tree run record): via stacks that jog past the reach of their pin, track changes through
+M5, and drops under supply stacks. For the trunk's passes every other net's guides are set aside,
+and temporary obstructions leave the trunk only the shapes that the rule allows:
 
-- M1 to M5 are closed except within 240 nm of each trunk pin, 16 nm inside the rule's reach of
-  256 nm. A buffer's input and output belong to two trunk nets, and the rule counts a piece
-  only against its own net's pins, so where two nets' windows overlap each is cut back to 20 nm
-  short of the line halfway between their pins.
+- M1 to M5 are closed except within 240 nm of each open trunk pin, 16 nm inside the rule's reach
+  of 256 nm. Where two trunk nets' windows overlap, each is cut back to 20 nm short of the line
+  halfway between their pins.
 - On M6 and M7, each trunk track beside a supply stack's piece is closed for 100 nm past the
   piece's ends, since the trunk may not pass it at single spacing.
 
-A track change must then go through M7 on a trunk track. The obstructions are removed, the guides
-put back, and the database written. The router reads obstructions only when it first reads the
-design, so the trunk's session cannot share a session with the global route, whose pin access
-reads the design first (run Y12 lost its obstructions so), nor with the routing of the other
-nets (``flow/route_detail.tcl``), which routes them around the finished trunk and reports how many
+A buffer's input and output belong to two trunk nets one level apart, and the rule counts a
+piece only against its own net's pins. The first pass therefore routes the trunk nets of even
+depth below their port with only their own windows open, while those of odd depth wait without
+guides, and the second routes the odd ones with every trunk window open. In one pass with every
+window open, the router reached some pins through the window of the buffer's other pin (run
+Y14). The obstructions are removed, the guides put back, and the database written after each
+pass. The router reads obstructions only when it first reads the design, so each pass has a
+session of its own, apart from the global route, whose pin access reads the design first (run
+Y12 lost its obstructions so), and from the routing of the other nets
+(``flow/route_detail.tcl``), which routes them around the finished trunk and reports how many
 trunk nets it changed.
 
 Signal wires are estimated at 50.4 ohm/um and 0.186 fF/um, the totals of the extracted signal nets
@@ -480,7 +484,9 @@ with 30 ps.
 The block is then routed globally once for repair alone (``flow/grt.tcl``). Slew, setup and hold
 are repaired on the global routes' parasitics, setup with a 40 ps margin, which covers the loss
 from global route to extraction on all but one of the 200 worst endpoints of run L1 (27.6 ps mean,
-46.5 ps worst), and hold at FF with 8 ps. Run E4 read hold 4.7 ps worse on the extracted routes than
+46.5 ps worst), slew to 35% under the limit, and hold at FF with 8 ps. With a fifth under the
+limit, the scan enable nets of the split clock gates (one of them 48 pins over 46 um by 22 um)
+routed 41% above the aim and over the limit (run W10); with 35% none was over (run Y15). Run E4 read hold 4.7 ps worse on the extracted routes than
 G1 had on the global routes, so the 3 ps of G1 was short. The routing stage routes the repaired
 block again from a fresh global route.
 

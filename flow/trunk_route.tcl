@@ -1,19 +1,24 @@
 # Detailed routing of the clock trunk ahead of every other net
 #
-# The trunk is routed in detail alone, in a session of its own, with temporary obstructions that
-# leave it only the shapes that the trunk rule allows: below M6 it may run only within a window
-# around each of its own pins, and on M6 and M7 the trunk tracks beside a supply stack's pieces
-# are closed. Every other net's guides are set aside for that pass and put back after it, with
-# the obstructions removed, so that the next session routes the rest around the finished trunk.
-# The router reads obstructions only when it first reads the design, so the pass cannot share a
-# session with the global route's pin access or with the routing of the other nets.
+# The trunk is routed in detail alone, with temporary obstructions that leave it only the shapes
+# that the trunk rule allows: below M6 it may run only within a window around each trunk pin, and
+# on M6 and M7 the trunk tracks beside a supply stack's pieces are closed. Every other net's
+# guides are set aside and put back afterwards, with the obstructions removed, so that a later
+# session routes the rest around the finished trunk. The router reads obstructions only when it
+# first reads the design, so each pass needs a session of its own, apart from the global route's
+# pin access and from the routing of the other nets.
+#
+# The trunk nets of even depth below their port are routed first, with only their own windows
+# open, and those of odd depth next, with every trunk window open. A buffer's input and output
+# nets lie one level apart, so in the first pass no net can reach its pin through the window of
+# the buffer's other pin.
 
-# Windows around the pins of the trunk nets
+# Windows around the pins of some trunk nets
 # The rule allows a piece below M6 only inside the reach of one of its own net's pins, so where
 # the window of a pin overlaps that of another trunk net's pin, as at a buffer's input and
 # output, it is cut back to short of the line halfway between the two pins, and a gap of
 # obstruction stays between them.
-proc trunk_pin_windows {trunk margin gap} {
+proc trunk_pin_windows {nets trunk margin gap} {
     set pins {}
     foreach net $trunk {
         foreach iterm [$net getITerms] {
@@ -30,6 +35,9 @@ proc trunk_pin_windows {trunk margin gap} {
     set windows {}
     foreach pin $pins {
         lassign $pin net px0 py0 px1 py1
+        if {$net ni $nets} {
+            continue
+        }
         set wx0 [expr {$px0 - $margin}]
         set wy0 [expr {$py0 - $margin}]
         set wx1 [expr {$px1 + $margin}]
@@ -62,6 +70,44 @@ proc trunk_pin_windows {trunk margin gap} {
         lappend windows [list $wx0 $wy0 $wx1 $wy1]
     }
     return $windows
+}
+
+# Depth of each trunk net below its clock port
+proc trunk_depths {trunk} {
+    set members {}
+    foreach net $trunk {
+        dict set members $net 1
+    }
+    set depths {}
+    set queue {}
+    foreach net $trunk {
+        if {[llength [$net getBTerms]]} {
+            dict set depths $net 0
+            lappend queue $net
+        }
+    }
+    for {set position 0} {$position < [llength $queue]} {incr position} {
+        set net [lindex $queue $position]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            foreach pin [[$iterm getInst] getITerms] {
+                set output [$pin getNet]
+                if {[$pin getIoType] eq "OUTPUT" && $output ne "NULL" && [dict exists $members $output] &&
+                    ![dict exists $depths $output]} {
+                    dict set depths $output [expr {[dict get $depths $net] + 1}]
+                    lappend queue $output
+                }
+            }
+        }
+    }
+    foreach net $trunk {
+        if {![dict exists $depths $net]} {
+            error "trunk route: [$net getName] is not reached from a clock port through the trunk"
+        }
+    }
+    return $depths
 }
 
 # Rectangles that cover an area outside a set of windows
@@ -203,24 +249,34 @@ proc put_guides_back {saved} {
     }
 }
 
-# Route the trunk alone
+# Route one depth parity of the trunk alone
+# parity 0 routes the nets of even depth with only their windows open, while the others wait
+# without guides; parity 1 routes the rest with every trunk window open.
 # pin_margin: how far the lower layers stay open around each trunk pin, inside the rule's reach.
 # pin_gap: the obstruction left between the windows of two nets.
 # beside_margin: how far a closed trunk track reaches past the end of the supply shape.
-# The pass runs at most max_iterations of the router's repair.
-proc route_trunk_pass {trunk pin_margin pin_gap beside_margin max_iterations drc_report} {
+# The pass runs at most max_iterations of the router's repair. Returns the nets it routed.
+proc route_trunk_pass {trunk parity pin_margin pin_gap beside_margin max_iterations drc_report} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
+    set depths [trunk_depths $trunk]
     set members {}
+    set open {}
+    set waiting {}
     foreach net $trunk {
         dict set members $net 1
+        if {$parity == 0 && [dict get $depths $net] % 2 == 1} {
+            lappend waiting $net
+        } else {
+            lappend open $net
+        }
     }
     set others [lmap net [$block getNets] {expr {[dict exists $members $net] ? [continue] : $net}}]
-    set saved [set_guides_aside $others]
+    set saved [concat [set_guides_aside $others] [set_guides_aside $waiting]]
 
     # Close everything below M6 outside the windows, and the tracks beside the supply
     set die [$block getDieArea]
-    set windows [trunk_pin_windows $trunk $pin_margin $pin_gap]
+    set windows [trunk_pin_windows $open $trunk $pin_margin $pin_gap]
     set rects [area_outside [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $windows]
     set obstructions {}
     foreach layer_name {M1 M2 M3 M4 M5} {
@@ -232,9 +288,9 @@ proc route_trunk_pass {trunk pin_margin pin_gap beside_margin max_iterations drc
     set below [llength $obstructions]
     set beside [close_tracks_beside_supply $beside_margin]
     lappend obstructions {*}$beside
-    puts "Trunk pass: [llength $trunk] nets, [llength $saved] guides of other nets set aside,\
-        [llength $windows] pin windows open below M6, $below obstructions there,\
-        [llength $beside] on trunk tracks beside supply shapes"
+    puts "Trunk pass $parity: [llength $open] trunk nets open, [llength $waiting] waiting,\
+        [llength $saved] guides set aside, [llength $windows] pin windows open below M6,\
+        $below obstructions there, [llength $beside] on trunk tracks beside supply shapes"
 
     detailed_route -output_drc $drc_report -droute_end_iter $max_iterations -verbose 1
 
@@ -243,7 +299,8 @@ proc route_trunk_pass {trunk pin_margin pin_gap beside_margin max_iterations drc
         odb::dbObstruction_destroy $obstruction
     }
     put_guides_back $saved
-    puts "Trunk pass: obstructions removed and [llength $saved] guides put back"
+    puts "Trunk pass $parity: obstructions removed and [llength $saved] guides put back"
+    return $open
 }
 
 # A net's wire as a list of its points and vias, to tell whether a later pass changed it

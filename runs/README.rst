@@ -658,4 +658,19 @@ Clock tree ending at the leaf drivers, and DRC windows of release 1.1
      - 0 router violations, 0 unrouted nets, 2 of 46 trunk nets changed by the second pass; rule b
        18 after the trunk pass and 22 routed (Y12: 336), rules a and c 0
      - clock_tree.rst
+   * - Y15
+     - 3c60e55 with the global-route repair keeping slew 35% under the limit, trial copy on 4 and
+       8 threads
+     - global-route and routing stages on Y11's tree, then extraction and a slew report
+     - 46 buffers in 24 nets for slew (Y11: 4 in 2); setup +40.35 ps, hold -0.28 ps at FF on the
+       global routes; routed with 0 violations; no pin over the slew limit at SS or FF (Y12: 26);
+       rule b 44
+     - clock_tree.rst
+   * - Y16
+     - the two trunk passes of this record's commit, trial copy on 8 threads
+     - trunk passes by depth parity and detailed route on Y12's global route, then
+       ``scripts/check_rules.tcl``
+     - 0 router violations, 0 unrouted nets, 2 of 46 trunk nets changed by the detailed route;
+       rule b 8 after the trunk passes and 12 routed, on two nets; rules a and c 0
+     - clock_tree.rst
 

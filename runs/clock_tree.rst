@@ -360,7 +360,7 @@ stands trades the slew fault for a skew margin of about 10 ps. A looser bound, o
 between leaves, must be weighed on routed wires before the release build. The repair of this
 stage was not waited for.
 
-Trunk routed first (R1 to R5, Y12 to Y15, W10)
+Trunk routed first (R1 to R5, Y12 to Y16, W10)
 -----------------------------------------------
 
 Routed with every other net, the trunk kept 344 rule b pieces in Y7. Runs R1 to R4 routed the
@@ -431,8 +431,38 @@ R5 tried, on Y12's global route, to stop track changes below M6 by leaving M5 op
 100 nm of each M6 trunk track inside a window. The router then kept 242 M5 spacing violations
 against the obstructions, 254 violations in all after four iterations, and R5 was stopped. The
 remaining pieces need each net's lower layers confined to its own windows, which the shared
-obstructions of one pass cannot do; the two-pass attempt above is the way, once its memory growth
-is understood.
+obstructions of one pass cannot do.
+
+Y16 routed the trunk of Y12's global route in two passes, each in a session of its own (trial
+copy, 8 threads). The first pass routed the 11 trunk nets of even depth below their port with
+only their own pin windows open, while the 35 of odd depth waited without guides; it left 1
+router violation and took 4 minutes. The second routed the odd ones with every trunk window
+open, as the one pass of Y14 did, and left 2 violations after 20 iterations in 11 minutes, at a
+peak of 6.9 GB. The earlier two-pass attempt differed only in its second pass, which closed the
+even nets' windows except round their wires, grown by 80 nm, and that is what held its 71
+violations and its memory growth: a third trial of that second pass, with M1 left open at every
+trunk pin and the zones on M2 to M5 only, held 71 violations from its third iteration on as well,
+and was stopped. Which shapes those violations join was not traced. Rule b counted 8 on Y16's
+trunk database, against Y14's 18, all on ``clk_feed_out``:
+
+   clk_feed_out wire M2 (80.712 57.996 81.018 58.014) off M6 and M7, away from the net's pins
+
+``clk_feed_out`` has odd depth, and it again reaches ``clk_htree_0_0/A`` through the window of the
+root's output, whose net was routed in the first pass. The even nets' own pieces are all gone.
+
+The detailed route of the other nets then ran on Y16's trunk (8 threads, 40 minutes of routing): 0
+violations, 0 unrouted nets, 2 of the 46 trunk nets changed, and rule b 12 on the routed
+database, over two nets::
+
+   Rule a: 0 violations
+   Rule b: 12 violations
+   Rule c: 0 violations
+
+Eight are ``clk_feed_out``'s at the root's input, as above. The other four are
+``clk_htree_3_7_out``'s, which the detailed route of the other nets moved into the output window
+of ``clk_htree_5_30``, as it did in Y14. The flow routes the trunk so from the commit that follows
+this record. What is left: the root's input needs a way up within its own window, and the
+detailed route of the other nets must leave the trunk where the passes put it.
 
 Groups within 20 um (Y13)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -517,3 +547,16 @@ is signal slew on the scan enable of the gate clones of ``u_calo_write``: each c
 46 um by 22 um behind a ``BUFx16f``. The global-route repair keeps slew a fifth below the limit,
 but these nets read up to 41% more once routed. The record check fails because the figures differ
 from W6's.
+
+Slew margin of the global-route repair (Y15)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Y15 ran the global-route stage on Y11's tree with the repair keeping slew 35% under the limit in
+place of a fifth, then the routing stage of 3c60e55 (trial copy, 4 and 8 threads). The repair
+inserted 46 buffers in 24 nets for slew, against Y11's 4 in 2, and 1,919 hold buffers; it ended
+at setup +40.35 ps at SS and hold -0.28 ps at FF on the global routes (Y11: +40.44 and +3.30).
+Routing left 0 violations and 0 unrouted nets. A separate session extracted the routed layout
+with the flow's rules and reported the slew violators at SS and FF: none, where the same script
+listed 26 pins up to 363.6 ps on Y12's routed layout (sign-off W10: 361.5 ps). The flow keeps 35%
+(50437b2). Y15's one trunk pass of 3c60e55 on its own global route left rule b at 44 on the
+routed layout, over six nets; the ECO, the finish stage and sign-off were not run on it.
