@@ -458,8 +458,11 @@ M5, and drops under supply stacks. For the trunk's passes every other net's guid
 and temporary obstructions leave the trunk only the shapes that the rule allows:
 
 - M1 to M5 are closed except within 240 nm of each open trunk pin, 16 nm inside the rule's reach
-  of 256 nm. Where two trunk nets' windows overlap, each is cut back to 20 nm short of the line
-  halfway between their pins.
+  of 256 nm. Where two trunk nets' windows overlap, a short pin beside a long one, such as a
+  buffer's input beside its output, keeps its whole window, and the long pin's window starts
+  40 nm beyond it, as long as 240 nm of the long pin stays outside; otherwise each window is cut
+  back to 20 nm short of the line halfway between the pins. Halved, the window of the root's
+  input was too narrow beside a supply stripe for a stack of vias (run Y16).
 - On M6 and M7, each trunk track beside a supply stack's piece is closed for 100 nm past the
   piece's ends, since the trunk may not pass it at single spacing.
 

@@ -13,11 +13,29 @@
 # nets lie one level apart, so in the first pass no net can reach its pin through the window of
 # the buffer's other pin.
 
+# Where a pin's window stops short of another trunk net's pin
+# Along the axis that separates them, the pin spans a0 to a1 and the other pin b0 to b1 beyond
+# it. A short pin, such as a buffer's input, keeps its whole reach when the longer pin beside it,
+# such as the buffer's output, still has a reach's length of pin outside the short pin's window
+# and the gap; the longer pin's window then starts beyond the gap. Otherwise both windows stop
+# short of the line halfway between the pins. A supply stripe beside a buffer's input can leave
+# the halved window too narrow for a stack of vias.
+proc window_cut {a0 a1 b0 b1 margin gap} {
+    set a_length [expr {$a1 - $a0}]
+    set b_length [expr {$b1 - $b0}]
+    if {$a_length < $b_length && $a1 + 2 * $margin + $gap <= $b1} {
+        return [expr {$a1 + $margin}]
+    }
+    if {$b_length < $a_length && $b0 - 2 * $margin - $gap >= $a0} {
+        return [expr {$b0 - $margin - $gap}]
+    }
+    return [expr {($a1 + $b0) / 2 - $gap / 2}]
+}
+
 # Windows around the pins of some trunk nets
 # The rule allows a piece below M6 only inside the reach of one of its own net's pins, so where
 # the window of a pin overlaps that of another trunk net's pin, as at a buffer's input and
-# output, it is cut back to short of the line halfway between the two pins, and a gap of
-# obstruction stays between them.
+# output, it is cut back as window_cut says, and a gap of obstruction stays between them.
 proc trunk_pin_windows {nets trunk margin gap} {
     set pins {}
     foreach net $trunk {
@@ -55,15 +73,17 @@ proc trunk_pin_windows {nets trunk margin gap} {
             set dy [expr {max($oy0 - $py1, $py0 - $oy1)}]
             if {$dx >= $dy} {
                 if {$ox0 >= $px1} {
-                    set wx1 [expr {min($wx1, ($px1 + $ox0) / 2 - $gap / 2)}]
+                    set wx1 [expr {min($wx1, [window_cut $px0 $px1 $ox0 $ox1 $margin $gap])}]
                 } else {
-                    set wx0 [expr {max($wx0, ($ox1 + $px0) / 2 + $gap / 2)}]
+                    set wx0 [expr {max($wx0, -[window_cut [expr {-$px1}] [expr {-$px0}] \
+                        [expr {-$ox1}] [expr {-$ox0}] $margin $gap])}]
                 }
             } else {
                 if {$oy0 >= $py1} {
-                    set wy1 [expr {min($wy1, ($py1 + $oy0) / 2 - $gap / 2)}]
+                    set wy1 [expr {min($wy1, [window_cut $py0 $py1 $oy0 $oy1 $margin $gap])}]
                 } else {
-                    set wy0 [expr {max($wy0, ($oy1 + $py0) / 2 + $gap / 2)}]
+                    set wy0 [expr {max($wy0, -[window_cut [expr {-$py1}] [expr {-$py0}] \
+                        [expr {-$oy1}] [expr {-$oy0}] $margin $gap])}]
                 }
             }
         }
