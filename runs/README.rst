@@ -673,4 +673,12 @@ Clock tree ending at the leaf drivers, and DRC windows of release 1.1
      - 0 router violations, 0 unrouted nets, 2 of 46 trunk nets changed by the detailed route;
        rule b 8 after the trunk passes and 12 routed, on two nets; rules a and c 0
      - clock_tree.rst
+   * - Y17
+     - b9ea6b4, trial copy on 8 threads
+     - trunk passes by depth parity and detailed route on Y12's global route, then
+       ``scripts/check_rules.tcl``
+     - 0 router violations after each pass and the detailed route, 0 unrouted nets, 1 of 46 trunk
+       nets changed by the detailed route; rule b 0 after the trunk passes and 0 routed; rules a and
+       c 0
+     - clock_tree.rst
 

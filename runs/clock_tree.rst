@@ -464,6 +464,59 @@ of ``clk_htree_5_30``, as it did in Y14. The flow routes the trunk so from the c
 this record. What is left: the root's input needs a way up within its own window, and the
 detailed route of the other nets must leave the trunk where the passes put it.
 
+A whole window for the buffer's input (Y17)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In Y16's odd pass the router left a short into the obstructions at ``clk_htree_0_0/A`` and, in
+the detailed route that followed, reached the pin through the root's output window. The input
+pin spans 56 nm (x 80.478 to 80.534 um) and the output pin 644 nm (80.770 to 81.414 um). Cut
+halfway, the input's window ran from 80.238 to 80.632 um, and a VDD stripe on M5 fills 80.256 to
+80.472 um of it, which left about 160 nm of M5 for the via stack from the M7 trunk track at
+80.528 um down to the pin, at the stripe's spacing on one side and the obstruction's on the
+other. ``clk_htree_5_30/A``, where Y16's pass left a spacing violation against VSS on M5 and the
+detailed route then moved ``clk_htree_3_7_out``, is the same cell beside a supply stripe.
+
+The windows are now cut by pin length (b9ea6b4): a short pin beside a long one keeps its whole
+window of 240 nm, and the long pin's window starts 40 nm beyond it, as long as 240 nm of the long
+pin stays outside; otherwise both windows are cut halfway, as before. At the root the input's
+window now reaches 80.774 um and the output's starts at 80.814 um.
+
+Y17 ran the two trunk passes of b9ea6b4 and its detailed route on Y12's global route (trial
+copy, 8 threads; the route stage's summary failed for want of the global route's report, which
+the trial did not make, after the routed database was written):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Router violations
+     - Time
+     - Rule b on its database
+   * - Even pass, 11 nets
+     - 0 after 6 iterations
+     - 4 minutes
+     - 35, the 35 odd nets not yet routed
+   * - Odd pass, 35 nets
+     - 0 after 3 iterations (361 in the first)
+     - 6 minutes, 6.8 GB peak
+     - 0
+   * - Detailed route of the other nets
+     - 0, 0 unrouted nets
+     - 38 minutes, 10.2 GB peak
+     - 0
+
+::
+
+   Detailed route: clk_htree_5_12_out was changed after the trunk passes
+   Detailed route: changed 1 of 46 trunk nets
+   Trunk: 46 nets, M6 and M7 2001.9 um, below M6 32.1 um with 0 pieces over 1.0 um, 0 pieces off the trunk tracks
+   Rule b: 0 violations
+   RULES CLEAN
+
+The detailed route changed one trunk net, within the rule. Rules a, b and c are 0 on Y17's routed
+database. This is a trial on Y12's global route, not a release: the flow's own global route, with
+the repair's slew margin of 35%, differs from Y12's.
+
 Groups within 20 um (Y13)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
