@@ -6,9 +6,9 @@ macro, with no channel around it, and connect the chip's nets to its pins. The c
 and the chip's own nets on every fourth M6 and M7 track cross the block. This note gives what the
 chip needs beyond the interface document.
 
-Every figure below names the run that made it. The release run X2 built the block from a clean
-checkout and wrote the views of its ``6_final`` (``make signoff``). Earlier figures come from run V1,
-the views of F1, and from the release run X1, whose layout X2 repeats wire for wire.
+Every figure below names the run that made it. The release run X3 (release 1.2) built the block
+from a clean checkout and wrote the views of its ``6_final`` (``make signoff``). Earlier figures come
+from run V1, the views of F1, and from the release runs X1 and X2 (releases 1.0 and 1.1).
 
 Views
 -----
@@ -144,7 +144,7 @@ Only R0 was checked. Route over the block on the reserved tracks only, at minimu
 reserved track lies two pitches from the block's clock trunk, which runs on the middle track of
 each group of three.
 
-In the release run X2 the view check found every M6 and M7 shape of the layout (23,601 and 9,568,
+In the release run X3 the view check found every M6 and M7 shape of the layout (12,132 and 5,668,
 all 0.032 um wide) inside the obstructions, and the router's checker found no marker on a
 minimum-width wire laid on each of the 1,084 reserved tracks across the placed abstract, while one
 wire on a free track of each layer shorted against the obstruction.
@@ -153,11 +153,12 @@ Rule report
 -----------
 
 The rule report (``make rule-report``, written by ``scripts/check_rules.tcl``) is part of the
-hand-off. On the release run X2 it found no shape on or too near a reserved track (rule a) and
-every padded cell with its free sites (rule c), but rule b broken 10,261 times: the clock trunk,
-2,133 nets down to 1,656 leaf clusters, runs below M6 under the split clock gates. An excerpt is in
-``runs/release/x2_rule_report_excerpt.txt``. Your nets on the reserved tracks are therefore clear of
-the block's shapes, while the block's trunk is not yet confined to M6 and M7.
+hand-off. On the release run X3 it found all three rules kept: no shape on or too near a reserved
+track (rule a), the clock trunk, 46 nets down to 1,266 leaf clusters, on M6 and M7 on the middle
+free track with both side tracks empty, below M6 only within 256 nm of its pins (rule b), and every
+padded cell with its free sites (rule c). The report is ``runs/release/x3_rule_report.txt``. Your
+nets on the reserved tracks are therefore clear of the block's shapes, and the block's trunk keeps
+to its own tracks. On release 1.1 (X2) rule b was broken 10,261 times.
 
 Clock arrival and port timing
 -----------------------------
@@ -166,9 +167,9 @@ Every port budget of the specification counts from the mean arrival of the clock
 registers, not from the clock pin. Your tree must therefore deliver ``clk`` to the block's pin
 early by the block's own insertion delay, so that the block's registers see the clock with yours.
 The tables of this section were written by ``scripts/port_timing.py`` from the timing models of
-the release run X2.
+the release run X3.
 
-.. list-table:: Clock arrival, run X2
+.. list-table:: Clock arrival, run X3
    :header-rows: 1
 
    * - Clock
@@ -177,25 +178,25 @@ the release run X2.
      - Earliest to latest register, ps
    * - ``clk``
      - SS
-     - 315.5
-     - 286.9 to 348.7
+     - 229.2
+     - 192.0 to 265.3
    * - ``clk``
      - FF
-     - 189.6
-     - 170.4 to 207.4
+     - 137.4
+     - 115.1 to 161.8
    * - ``hclk``
      - SS
-     - 101.1
-     - 94.8 to 107.6
+     - 89.7
+     - 78.4 to 101.6
    * - ``hclk``
      - FF
-     - 60.3
-     - 57.5 to 63.7
+     - 51.2
+     - 45.0 to 57.5
 
 The range is the models' clock tree path (``min_clock_tree_path`` and ``max_clock_tree_path``) for
 the rising edge.
 
-The tables below give the timing at the pins of the X2 models, counted from the mean arrival of the
+The tables below give the timing at the pins of the X3 models, counted from the mean arrival of the
 clock edge. For an input, the data must reach the pin the setup time before the capturing edge and
 stay the hold time after it (a negative hold time lets it change that much before the edge). For an
 output, the pin changes between the earliest and the latest time after the launching edge, with
@@ -203,7 +204,7 @@ output, the pin changes between the earliest and the latest time after the launc
 You add your uncertainty, and compare with the budget, which is the time that your side of the path
 may take.
 
-.. list-table:: Inputs, run X2
+.. list-table:: Inputs, run X3
    :header-rows: 1
 
    * - Interface
@@ -216,47 +217,47 @@ may take.
    * - Muon streams
      - ``clk``
      - 400
-     - 388.2
-     - -88.7
-     - 221.7
-     - -39.9
+     - 299.7
+     - -77.1
+     - 169.3
+     - -33.5
    * - Calorimeter stream
      - ``clk``
      - 500
-     - 387.0
-     - -76.1
-     - 245.2
-     - -34.3
+     - 272.5
+     - -61.5
+     - 146.3
+     - -28.4
    * - ``ro_in``
      - ``clk``
      - 350
-     - 299.7
-     - -104.6
-     - 142.2
-     - -43.1
+     - 194.6
+     - -72.5
+     - 94.5
+     - -31.2
    * - AHB-Lite
      - ``hclk``
      - 2,250
-     - 388.6
-     - -53.1
-     - 194.9
-     - -24.1
+     - 335.8
+     - -45.9
+     - 168.3
+     - -21.5
    * - ``scan_in[14:0]``
      - ``clk``
      - 400
-     - 201.5
-     - -85.5
-     - 105.3
-     - -39.6
+     - 152.8
+     - -58.7
+     - 77.9
+     - -27.5
    * - ``scan_in[15]``
      - ``hclk``
      - 2,250
-     - 108.8
-     - -60.2
-     - 58.4
-     - -37.9
+     - 108.6
+     - -61.7
+     - 55.0
+     - -31.2
 
-.. list-table:: Outputs, run X2
+.. list-table:: Outputs, run X3
    :header-rows: 1
 
    * - Interface
@@ -269,39 +270,51 @@ may take.
    * - ``ro_out``
      - ``clk``
      - 350
-     - 100.7
-     - 178.7
-     - 53.2
-     - 93.7
+     - 89.1
+     - 160.4
+     - 44.1
+     - 78.3
    * - Sorted muons
      - ``clk``
      - 450
-     - 82.3
-     - 207.8
-     - 41.6
-     - 103.1
+     - 81.2
+     - 223.6
+     - 38.2
+     - 110.0
    * - AHB-Lite
      - ``hclk``
      - 2,250
-     - 102.1
-     - 140.3
-     - 52.5
-     - 69.1
+     - 103.7
+     - 146.4
+     - 53.0
+     - 72.3
    * - ``scan_out``
      - ``clk``
      - 450
-     - 123.1
-     - 245.6
-     - 63.3
-     - 137.5
+     - 93.5
+     - 231.7
+     - 47.3
+     - 127.7
 
-For example, a calorimeter input that arrives 500 ps after the edge leaves 998 - 30 - 500 - 387.0
-= 81.0 ps of setup margin at SS. A muon input at its 400 ps budget leaves 998 - 30 - 400 - 388.2 =
-179.8 ps. Every input holds for at least 24.1 ps less than the edge at FF, more than the 8 ps hold
+.. list-table:: Asynchronous reset, run X3
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Setup at SS, ps
+     - Setup at FF, ps
+   * - ``rst_n``
+     - ``clk``
+     - 72.4
+     - 36.5
+
+For example, a calorimeter input that arrives 500 ps after the edge leaves 998 - 30 - 500 - 272.5
+= 195.5 ps of setup margin at SS. A muon input at its 400 ps budget leaves 998 - 30 - 400 - 299.7 =
+268.3 ps. Every input holds for at least 21.5 ps less than the edge at FF, more than the 8 ps hold
 uncertainty.
 
 ``rst_n`` is asynchronous and enters a two-stage synchronizer. The models give it a setup time
-only (50.3 ps at SS and 26.2 ps at FF), counted like the others from the clock. The block's own
+only (72.4 ps at SS and 36.5 ps at FF, run X3), counted like the others from the clock. The block's own
 constraints bound it to one core period from the pin instead, which ignores clock latency and
 cannot be written as a Liberty arc, so bound the wire on your side in the same way.
 
@@ -336,7 +349,7 @@ from ``gms.v`` and the SPEF.
 
 ``make check-views`` times the models in a wrapper with the netlist's ports and compares every port's
 setup and hold slack, rise and fall, with flat timing of ``gms.v`` on the same corner's SPEF, under
-the same constraints. In runs V1, X1 and X2 the 5,726 slacks agreed within 0.001 ps at both corners. The check
+the same constraints. In runs V1, X1, X2 and X3 the 5,726 slacks agreed within 0.001 ps at both corners. The check
 allows 1 ps. Both sides are timed by one engine on the same parasitics, so they can part only where
 the model's tables are interpolated, and 1 ps is an eighth of the 8 ps hold uncertainty. The model
 faults met while the views were made are far larger: in run V1 a model written with the 5 fF load
@@ -365,9 +378,9 @@ x 7.140 um (left edges). Inside the block they join M8 straps, M5 straps and the
 Static IR drop is shared between the block and the chip, because the drop of your grid to the M9
 pins adds to the block's own. The block's share is 2.5% of the supply on each rail (15.8 mV at
 0.63 V), measured from its M9 pins at the workload's power. If you sign off the chip at 5%, your
-grid has the other 2.5% to the pins. Sign-off of the release run (W6) measured the block's static
-drop at 1.66% on ``VDD`` (11.6 mV) and 1.52% on ``VSS`` (10.6 mV) at 32.4 mW, with each rail fed
-over its 15 M9 pins. These figures are estimates, since they rest on the stated power of the SRAMs
+grid has the other 2.5% to the pins. Sign-off of the release run X3 (W11) measured the block's
+static drop at 1.35% on ``VDD`` (9.43 mV) and 1.26% on ``VSS`` (8.85 mV) at 29.2 mW, with each rail
+fed over its 15 M9 pins. These figures are estimates, since they rest on the stated power of the SRAMs
 (4 mW a bank and 1.5 mW a table) and on their typical-only models.
 
 Scan
@@ -416,7 +429,8 @@ Every scan flop has only an inverted output, so a chain inverts the data once fo
 chain of odd length delivers the complement. Chain 15 starts with the ``hclk`` flops and continues
 into ``clk`` flops behind the lockup latch ``scan_lockup_15``, clocked by ``hclk``. You must
 therefore pulse ``clk`` and ``hclk`` with one waveform, in phase, during shift, as ``gms_shift.sdc``
-states. The chains are those of the release run X2's placement, the same as those of P7 and of X1.
+states. The chains are those of the release run X3's placement, whose chain list is identical to
+X2's, which were those of P7 and of X1.
 
 Resets
 ------

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each run below was made with the flow and RTL of the commit named, on 8 threads. ``signoff.csv``
-holds the figures of run W6, written by ``signoff run --record``. WNS and TNS are
+holds the figures of run W11, written by ``signoff run --record``. WNS and TNS are
 setup at the SS corner with 5% OCV, 10% on the SRAMs and 30 ps uncertainty, estimated from placement
 until the tree is built. The functional figures hold ``scan_en`` at 0, as sign-off's functional
 mode does; the flow figures leave it free. Area is standard cells and macros as the placer reports it.
@@ -505,6 +505,38 @@ mode does; the flow figures leave it free. Area is standard cells and macros as 
      - 
      - 
      - release_1_1.rst
+   * - X3
+     - b9ea6b4
+     - ``make signoff`` from a clean checkout and an empty build, at that one commit from start to
+       end; trunk routed first in two passes
+     - +9.65 (extracted, after the ECO)
+     - 0
+     - +2.58 at FF (ECO)
+     - 0
+     - 0
+     - 10,695
+     - release_1_2.rst
+   * - W11
+     - b9ea6b4
+     - whole ``signoff run --record`` inside X3: ``SIGNOFF PASS``, 27 passed; project checks clean,
+       rules a, b and c at 0
+     - +9.65
+     - 
+     - +2.58 at FF, +10.40 at TT, +18.52 at SS
+     - 
+     - routing, DRC, LVS pass
+     - 
+     - release_1_2.rst
+   * - W12
+     - b9ea6b4, with W11's figures in ``runs/signoff.csv``
+     - ``signoff run --release`` on X3's build: ``SIGNOFF PASS``, 28 passed
+     - +9.65
+     - 
+     - +2.58 at FF
+     - 
+     - pass
+     - 
+     - release_1_2.rst
    * - P1
      - 9042416
      - ``signoff run --only structure,crossings,slack,electrical,power,ir`` on ``6_final``

@@ -3,17 +3,17 @@ gms,bench_crossing_cycles,25
 gms,bench_latency_cycles,44
 gms,bench_traffic_end_ns,21903
 gms,bench_traffic_start_ns,17880
-gms,cell_area_um2,9765
+gms,cell_area_um2,8784.49
 gms,core_area_um2,18397.4
 gms,die_area_um2,18695.8
 gms,die_aspect,1.4
 gms,excepted_endpoints,240
 gms,exceptions,12
-gms,hold_slack_ns,0.002167
+gms,hold_slack_ns,0.002581
 gms,max_delays_ns,0.998
 gms,period_ns,0.998
-gms,power_mw,32.3692
-gms,setup_slack_ns,0.009812
+gms,power_mw,29.2366
+gms,setup_slack_ns,0.009647
 gms,synth_cells,64227
-gms,timed_endpoints,44673
-gms,wire_length_um,416873
+gms,timed_endpoints,45353
+gms,wire_length_um,381525
