@@ -416,6 +416,11 @@ these:
      - 9.8
      - 5.7
 
+The release build (run X3), whose groups lie within 10 um, read ``clk`` on its global routes at a
+mean of 260.5 ps at SS and 153.4 ps at FF with a spread of 69.2 and 37.2 ps, and ``hclk`` at 109.3
+and 60.6 ps with 12.9 and 7.4 ps. On its extracted layout ``make checks`` measured a core skew of
+61.0 ps at SS and 41.5 ps at FF, within the 80 ps limit.
+
 Trunk
 ^^^^^
 

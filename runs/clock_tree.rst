@@ -517,6 +517,10 @@ The detailed route changed one trunk net, within the rule. Rules a, b and c are 
 database. This is a trial on Y12's global route, not a release: the flow's own global route, with
 the repair's slew margin of 35%, differs from Y12's.
 
+The release build X3 then ran the whole flow of b9ea6b4 from an empty folder. Both of its trunk
+passes ended with 0 router violations, its detailed route changed none of the 46 trunk nets, and
+the rule report of its finished database counted rules a, b and c at 0 (``runs/release_1_2.rst``).
+
 Groups within 20 um (Y13)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
