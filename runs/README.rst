@@ -537,6 +537,16 @@ mode does; the flow figures leave it free. Area is standard cells and macros as 
      - pass
      - 
      - release_1_2.rst
+   * - D22 to D43
+     - b9ea6b4, X3's clone, 4 threads each
+     - ``signoff run --only drc --seed N``, 22 draws beside W11's default
+     - 
+     - 
+     - 
+     - 
+     - pass in each; 192 of 204 windows checked
+     - 
+     - drc_windows_1_2.rst
    * - P1
      - 9042416
      - ``signoff run --only structure,crossings,slack,electrical,power,ir`` on ``6_final``

@@ -160,8 +160,9 @@ levels, faults, record`` and wrote 18 figures to ``runs/signoff.csv``.
      - 93% (28 of 30), 95% (19 of 20)
      - 90% (27 of 30), 95% (19 of 20); W12: 93% (28 of 30), 95%
 
-The DRC deck ran on 41 of the die's 204 windows, as sign-off draws them. Equivalence compares with
-``scan_en`` at 0.
+The DRC deck ran on 41 of the die's 204 windows, as sign-off draws them; 22 further draws on the
+same build (D22 to D43) brought the windows checked to 192, all passing (``runs/drc_windows_1_2.rst``).
+Equivalence compares with ``scan_en`` at 0.
 
 Mutant 9, the reset value of ``first1`` in ``gms_sort9`` inverted, survived W11. W12, on the same
 build and the same commit, set it aside by sign-off's rule and redrew it, as W6 and W7 had, and
