@@ -145,3 +145,4 @@ clean:
 include tb/bench.mk
 include scripts/checks.mk
 include flow/backend.mk
+include eco/mask.mk

@@ -184,7 +184,20 @@ Rank
 ~~~~
 
 The remapped quality is rq = ``QREMAP`` entry [quality]. The 13-bit sort key is {rq[3:0], pT[8:0]},
-or 0 when pT is 0 or rq is below ``QMIN.MIN``.
+or 0 when pT is 0, when rq is below ``QMIN.MIN`` or when the candidate's sector is masked.
+
+Sector mask
+~~~~~~~~~~~
+
+A track-finder sector whose link is faulty or noisy can be left out of the sort. Bit *s* of
+``MASK_BARREL``, ``MASK_OVERLAP`` or ``MASK_ENDCAP`` masks sector *s* of the barrel, overlap or endcap
+track finder. The three candidates of a masked sector get the sort key 0 in the rank step, where the
+quality cut drops a candidate, so they are empty from there on. A masked candidate matches nothing in
+cancellation and therefore drops no other candidate, also in the pair of sectors 11 and 0. It is never
+sorted, merged, extrapolated or sent, and it does not count in ``ISO_MISS``. When all 36 bits are set,
+every crossing is sent as eight empty muons.
+
+With every mask bit 0, which is the reset value, the outputs are exactly those of release 1.2.
 
 Phi scaling
 ~~~~~~~~~~~
@@ -437,6 +450,21 @@ Register map
      - RO
      - 0x00000000
      - [15:0] muons without isolation, saturating at 0xFFFF
+   * - 0x12C
+     - ``MASK_BARREL``
+     - RW
+     - 0x00000000
+     - [11:0] ``SECTOR``: bit *s* masks barrel sector *s*
+   * - 0x130
+     - ``MASK_OVERLAP``
+     - RW
+     - 0x00000000
+     - [11:0] ``SECTOR``: bit *s* masks overlap sector *s*
+   * - 0x134
+     - ``MASK_ENDCAP``
+     - RW
+     - 0x00000000
+     - [11:0] ``SECTOR``: bit *s* masks endcap sector *s*
    * - 0x400 to 0x7FC
      - ``ETA_TABLE``
      - RW
@@ -448,16 +476,20 @@ Register map
      - none
      - word *a* at 0x800 + 4 *a*
 
-Unused bits read 0 and ignore writes. Every other address is outside the map.
+Unused bits read 0 and ignore writes. Every other address is outside the map. This includes 0x118,
+0x11C and 0x128, which lie between the registers.
+
+The mask registers exist from release 1.3, which adds them to release 1.2 as an ECO. In release 1.2 the
+addresses 0x12C to 0x134 are outside the map and get ERROR.
 
 Configuration commit
 ~~~~~~~~~~~~~~~~~~~~
 
-``QREMAP_LO`` to ``CANCEL`` are a pending set. A write changes the pending set only, and a read returns
-it. A write of 1 to ``COMMIT.PENDING`` marks the set for use. At the next accepted ``mu_first`` the whole
-pending set, as it stands then, is copied into the active set and ``PENDING`` returns to 0. That crossing
-and every later one use the new set, and a crossing never sees a mix of two sets. A reset of the core
-sets both sets to their reset values.
+``QREMAP_LO`` to ``CANCEL`` and the three mask registers are a pending set. A write changes the pending
+set only, and a read returns it. A write of 1 to ``COMMIT.PENDING`` marks the set for use. At the next
+accepted ``mu_first`` the whole pending set, as it stands then, is copied into the active set and
+``PENDING`` returns to 0. That crossing and every later one use the new set, and a crossing never sees a
+mix of two sets. A reset of the core sets both sets to their reset values.
 
 Ordering
 --------
@@ -504,14 +536,15 @@ Resets
    * - ``rst_n``
      - 16 cycles of ``clk``
      - Resets the core domain: pipelines empty, ``gm_valid`` low, both streams ignored, the pending and
-       active configuration sets, ``COMMIT``, ``STATUS``, ``ISO_MISS``, the calorimeter flags and the
-       writer. The tables and banks keep their contents. The readout bus keeps flowing. The ``hclk``
-       domain keeps running, and answers core accesses with ERROR while ``BRIDGE.CORE_RESET`` is 1.
+       active configuration sets with the sector masks, ``COMMIT``, ``STATUS``, ``ISO_MISS``, the
+       calorimeter flags and the writer. The tables and banks keep their contents. The readout bus keeps
+       flowing. The ``hclk`` domain keeps running, and answers core accesses with ERROR while
+       ``BRIDGE.CORE_RESET`` is 1.
    * - ``hresetn``
      - 2 cycles of ``hclk``
      - Resets the AHB slave and its half of the bridge. ``hreadyout`` is high and ``hresp`` OKAY during
-       the reset. A core access in progress is abandoned. The core domain and its configuration are not
-       affected.
+       the reset. A core access in progress is abandoned. The core domain and its configuration, the
+       sector masks included, are not affected.
 
 ``rst_n`` is sampled by a two-stage synchronizer. If edge *E* is the first edge to sample ``rst_n`` high,
 a ``mu_first`` or calorimeter beat 0 sampled at edge *E* + 3 or later is taken, and one sampled at *E* + 2
