@@ -128,7 +128,7 @@ flow-ci: synth check-constraints-bad floorplan place check-floorplan check-floor
 FLOW_CI ?= 0
 
 ci:
-	$(MAKE) BUILD=build/ci FLOW_CI=1 model-test cases bench flow-ci
+	$(MAKE) BUILD=build/ci FLOW_CI=1 model-test cases bench mask-bench flow-ci
 
 # Whole sign-off of the routed block, then the project checks
 # Every check runs, however many fail, and the target fails if any did.

@@ -513,3 +513,148 @@ only if hold to or from every register below it keeps the margin. A session with
 keeps only the hold swaps under which setup keeps 2 ps and no driven pin exceeds 304 ps. SLVT cells are held under 28%. The stage stops unless the detailed
 router left no violation and every net has its wire. New or resized cells would need the detailed
 router again, which on this block reroutes every net instead of the changed ones.
+Sector mask ECO
+---------------
+
+Release 1.3 is release 1.2 with the sector mask (interface document, Sector mask), added as a
+functional ECO on release 1.2's routed database. The RTL and flow scripts of release 1.2 stay as
+they are, and ``make`` still builds release 1.2 from them. Everything that the ECO adds lies in
+``eco/``, and its sign-off configuration is ``signoff/gms_mask.toml``.
+
+The specification gains three registers, ``MASK_BARREL``, ``MASK_OVERLAP`` and ``MASK_ENDCAP`` at
+0x12C, 0x130 and 0x134, whose bit *s* masks sector *s* of that track finder. They belong to the
+pending set, reset to 0 with the core, and are copied to the active set by a commit at the next
+accepted ``mu_first``. The three candidates of a masked sector get the sort key 0 where the quality
+cut drops a candidate, so they cancel nothing and are never sent. With every bit 0 the block
+behaves exactly as release 1.2, whose bench passes unchanged on the patched RTL. The addresses
+0x118, 0x11C and 0x128 stay outside the map.
+
+Starting point
+~~~~~~~~~~~~~~
+
+The ECO starts from release 1.2's final database, after fill (``build/gms/6_final.odb``). This is
+the database that release 1.2 signed off and handed over, and sign-off's ``[frozen]`` table
+compares the ECO's layout with it cell by cell and wire by wire. Started before fill, the ECO's
+layout would count each of the 263,039 filler cells as added. The ECO removes the filler first,
+and the finishing step fills every gap again. A filler cell keeps its name where its gap is
+unchanged, since the names follow the row and the site, so only the filler at the new cells' sites
+is removed for good.
+
+Two netlists
+~~~~~~~~~~~~
+
+``eco/rtl.patch`` is the change as RTL. ``make`` applies it to a copy of the RTL under
+``build/mask/src`` and synthesizes that copy with release 1.2's settings, and the result is the
+reference netlist against which sign-off proves equivalence. The bench and the model are patched
+the same way (``eco/bench.patch``).
+
+``eco/mask_logic.v`` is the same change as a gate patch, written against release 1.2's nets and
+mapped to the kit's cells by ``eco/mask_logic.tcl``. The release's registers have only QN, so the
+patch reads inverted register outputs where it taps them.
+
+- The slave decodes the three mask words as ``QREMAP_LO``'s word, since the patch forces
+  ``haddr[5:2]`` to 0 at the decode's inputs alone when the address is a mask word. The address that
+  the slave passes to the bridge still comes from the port. The slave then accepts the mask words as
+  it accepts any register of the pending set.
+- The 36 pending mask registers are written from the bridge's core-side registers (``take_write``,
+  ``take_address``, ``take_write_data``) and read back by an OR gate at the D pin of each of the 12
+  low bits of the configuration's read data. No other register decodes a mask word, so the old read
+  data is 0 there.
+- The 36 active mask registers load the pending ones when ``crossing_start`` and ``commit_pending``
+  are both high, as the rest of the active set does.
+- An AND gate at the D pin of each of the 117 rank key registers clears the key when the frame's
+  sector (the input stage's sector register) is masked in that candidate's track finder.
+
+Size
+~~~~
+
+The synthesis of the patched RTL (run K0, ``make mask-synth``) has 706 more cells than release
+1.2's in the three modules that the patch changes (``gms_config`` +419, ``gms_rank`` +295,
+``gms_ahb`` -8) and 87.8 um2 more cell area. The gate patch maps to 499 cells, 72 of them registers
+(run K1). It needs fewer than the synthesis, because it reuses the release's decode and read
+multiplexer, though it spends a gate on each key register where synthesis folds the mask into the
+quality cut. Repair adds buffers for slew and hold: 33 and 29 in run K2. The ECO's targets follow
+from the synthesized size:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - Cells added
+     - 706 at most
+     - The synthesized size of the patch. The gate patch and its repair must not exceed it.
+   * - Cells moved
+     - 0
+     - No cell of release 1.2 moves, resizes or changes its master.
+   * - Nets rerouted
+     - 1,000 at most
+     - One new net for each added cell (706), and the release's nets that the patch joins: 117 key
+       and 12 read-data inputs, 4 decode inputs, the bridge, reset, commit and sector taps, 40 clock
+       leaves and the 16 scan links, about 250 in all, with 40 to spare.
+
+Placement
+~~~~~~~~~
+
+Every cell of release 1.2 stays where it is. A new register is put on free sites by a map of the
+rows in which a cell, a blockage and the padding site beside a padded cell are taken, with a free
+site on each side for its own padding (rule 2), so that no new register takes the empty site of an
+existing cell. The pending masks go beside the configuration registers that their read-back and
+write share, and the active masks beside the input stage's sector register, which selects them
+for the rank stage's quality cut. The new logic is then placed at the mean of what it joins, a cell
+that drives a register's D pin beside that pin, and legalized by the detailed placer with every
+cell of the release and every new register locked and the padding of every padded master in force.
+Every new cell of five or more signal pins is itself padded, so it keeps one empty site on each
+side.
+
+Clocks
+~~~~~~
+
+The mask registers are ungated configuration registers. Each hangs on a leaf buffer of ungated
+registers (``clk_leaf_*``) near its site that has room within the tree's group limits: at most 16
+registers within 10 um, and at most the load that the tree sized the buffer for (8 for ``BUFx2``,
+12 for ``BUFx3``). No leaf takes more than four new registers. None hangs on a clock gate. The
+H-tree's cells and wires are not changed, and a leaf buffer keeps its size. In run K1 the 72
+registers went to 40 leaves, the widest group spanning 9.8 um.
+
+Scan
+~~~~
+
+The new registers are scan flops with ``SE`` on the scan enable of their neighbours. They form 16
+runs of four or five, with the registers of one leaf together. Each run goes into a chain ahead of
+the register whose scan input lies nearest, at most two runs a chain, never ahead of a chain's
+first register or its lockup latch, so every chain keeps its ends and no chain grows by more than
+ten. Each new register adds one inversion, and ``build/mask/scan_chains.txt`` lists the new chains
+for the scan shift simulation.
+
+Timing repair
+~~~~~~~~~~~~~
+
+The ECO repairs only its own logic. Every cell and every unchanged net of the release is marked
+dont-touch, and the release's own register endpoints are left out of the repair session, since
+release 1.2 is signed off on them. The unchanged nets carry release 1.2's extracted parasitics and
+the changed nets the placement estimate. Slew is repaired to 35% under the limit, setup with a
+40 ps margin and hold at FF with 8 ps, as release 1.2's repair on global routes. Where the repair
+leaves an endpoint under the hold margin, a buffer goes in front of its pin. A register of the
+release keeps its place and size, and only its data pin moves to the buffer's net.
+
+Routing
+~~~~~~~
+
+The nets to route are exactly the nets without wires: the ECO clears the wires of every net whose
+pins it changed, and the new nets have none. Every other net, the trunk among them, keeps its
+wires exactly. The detailed router cannot be limited to some nets of a routed database: run on the
+whole database it reroutes every net or stops on pins that were not touched. So the changed nets are
+routed in a scratch session read from the ECO's DEF, in which every other net is made special with
+its wires as special wires, and their new wires are copied back into the ECO's database. The step
+compares every other net's wires with the ECO's database before routing and stops if one differs.
+
+Finishing
+~~~~~~~~~
+
+The routed ECO is extracted and timed at SS and FF. It is filled, its netlist, constraints and
+parasitics are written as release 1.2's final stage writes them, and the GDS and the hand-off views
+follow by the release's own make rules. Sign-off then runs on ``signoff/gms_mask.toml``, and the
+project checks and the views check run on the ECO's database and views.

@@ -24,6 +24,15 @@ $(MASK_SRC)/.done: $(call stamp,mask_src,$(MASK_INPUTS))
 	@echo "mask-src: the frozen runs' cases are unchanged"
 	touch $@
 
+# Patched model tests and bench
+# The bench's mutants and coverage on the patched RTL run in the whole sign-off of make signoff,
+# since CI's time does not hold them.
+.PHONY: mask-bench
+
+mask-bench: $(MASK_SRC)/.done
+	cd $(MASK_SRC)/model && $(PYTHON) -m unittest test_gms_model
+	signoff run signoff/gms_mask.toml --only design,bench --out build/signoff_mask_bench -j 4
+
 # Reference netlist of the patched RTL, for equivalence and for the patch's size
 # Synthesis runs with release 1.2's settings on the patched copy.
 MASK_RTL = $(addprefix $(CURDIR)/$(MASK_SRC)/,$(RTL))
@@ -42,3 +51,78 @@ $(MASK)/synth/1_synth.v: $(MASK_SRC)/.done $(call stamp,mask_synth,flow/config.m
 		cp $(MASK_ORFS_WORK)/reports/asap7/gms/base/synth_stat.txt $(MASK)/synth/synth_stat.txt
 	$(PYTHON) scripts/synth_cells.py $(MASK)/synth/synth_stat.txt $(MASK)/synth/synth_cells.txt
 	cp $(MASK_ORFS_WORK)/results/asap7/gms/base/1_2_yosys.v $@
+
+# The ECO's stages
+# Each stage writes its database under build/mask and restarts from the one before. They run in
+# release 1.2's environment, from copies of the flow and ECO scripts.
+GMS := build/gms
+
+define mask_stage
+	mkdir -p $(MASK)/logs $(MASK)/reports $(MASK)/scripts/$(2)
+	cp flow/*.tcl eco/*.tcl $(MASK)/scripts/$(2)/
+	set -o pipefail; log=$(MASK)/logs/$(2)-$$(date +%Y%m%d-%H%M%S).log; ln -sf $$(basename $$log) $(MASK)/logs/$(2).log; \
+		BUILD_DIR=$(CURDIR)/$(MASK) MASK_DIR=$(CURDIR)/$(MASK) GMS_DIR=$(CURDIR)/$(GMS) PROJECT_DIR=$(CURDIR) \
+		FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) $(MASK)/scripts/$(2)/$(1).tcl 2>&1 | tee $$log
+endef
+
+.PHONY: mask-logic mask-insert mask-repair mask-route mask-finish mask-views mask-signoff
+
+# Gate patch mapped to the kit's cells
+mask-logic: $(MASK)/logic/mask_logic.json
+
+$(MASK)/logic/mask_logic.json: $(call stamp,mask_logic,eco/mask_logic.v eco/mask_logic.tcl)
+	mkdir -p $(MASK)/logic $(MASK)/logs
+	set -o pipefail; MASK_DIR=$(CURDIR)/$(MASK)/logic PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+		yosys -q -l $(MASK)/logs/mask_logic.log -c eco/mask_logic.tcl
+	cat $(MASK)/logic/mask_logic_stat.txt
+
+# Insertion, placement, clocks and scan on release 1.2's final database
+mask-insert: $(MASK)/7_1_insert.odb
+
+$(MASK)/7_1_insert.odb: $(GMS)/6_final.odb $(MASK)/logic/mask_logic.json $(MASK)/synth/1_synth.v \
+		$(call stamp,mask_insert,eco/mask_insert.tcl)
+	$(call mask_stage,mask_insert,7_1_insert)
+
+# Release 1.2's parasitics of the nets that the ECO left alone
+$(MASK)/unchanged.spef: $(MASK)/7_1_insert.odb $(GMS)/6_final_ss.spef eco/spef_drop.py
+	$(PYTHON) eco/spef_drop.py $(GMS)/6_final_ss.spef $(MASK)/changed_nets.txt $@
+
+# Slew, setup and hold of the new logic
+mask-repair: $(MASK)/7_2_repair.odb
+
+$(MASK)/7_2_repair.odb: $(MASK)/7_1_insert.odb $(MASK)/unchanged.spef \
+		$(call stamp,mask_repair,eco/mask_repair.tcl flow/load.tcl constraints/gms_func.sdc)
+	$(call mask_stage,mask_repair,7_2_repair)
+
+# Routing of the changed nets alone
+# The routed database takes the name of release 1.2's ECO output, so that release 1.2's finishing
+# stage serves it unchanged.
+mask-route: $(MASK)/5_eco.odb
+
+$(MASK)/5_eco.odb: $(MASK)/7_2_repair.odb $(call stamp,mask_route,eco/route_nets.py)
+	mkdir -p $(MASK)/logs $(MASK)/route
+	set -o pipefail; log=$(MASK)/logs/7_3_route-$$(date +%Y%m%d-%H%M%S).log; ln -sf $$(basename $$log) $(MASK)/logs/7_3_route.log; \
+		FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -python -exit -threads $(NUM_CORES) eco/route_nets.py \
+		--input $(MASK)/7_2_repair.odb --nets $(MASK)/route_nets.txt --output $@ --threads $(NUM_CORES) \
+		--work $(MASK)/route 2>&1 | tee $$log || { rm -f $@; exit 1; }
+
+# Fill, netlist, constraints and parasitics, by release 1.2's finishing stage
+mask-finish: $(MASK)/6_final.odb
+
+$(MASK)/6_final.odb: $(MASK)/5_eco.odb $(call stamp,mask_finish,flow/finish.tcl flow/load.tcl constraints/gms_func.sdc)
+	mkdir -p $(MASK)/rules
+	cp $(GMS)/rules/yield_rules.tcl $(MASK)/rules/yield_rules.tcl
+	$(call mask_stage,finish,6_final) || { rm -f $@; exit 1; }
+
+# GDS and views, by release 1.2's make rules on the ECO's folder
+mask-views: $(MASK)/6_final.odb
+	$(MAKE) --no-print-directory BUILD=$(MASK) -o $(MASK)/6_final.odb views
+
+# Sign-off of the ECO, then the project checks and the views check on its database and views
+mask-signoff: $(MASK)/6_final.odb mask-views
+	status=0; \
+	signoff run signoff/gms_mask.toml -j $(NUM_CORES) --record || status=1; \
+	$(MAKE) -k CHECK_DB=$(MASK)/6_final.odb CHECKS=$(MASK)/checks SCAN_CHAINS=$(MASK)/scan_chains.txt \
+		checks checks-bad || status=1; \
+	$(MAKE) BUILD=$(MASK) -o $(MASK)/6_final.odb check-views check-views-bad || status=1; \
+	exit $$status

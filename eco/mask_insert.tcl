@@ -328,99 +328,10 @@ proc centre_of_insts {pattern} {
     return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
-# Map the free sites
-# Each row is a string of sites: X for a cell or a blockage, p for the padding site beside a
-# padded cell, and . for a free site. A new register takes free sites with a free site on each
-# side for its own padding, since the legalizer lets no two paddings overlap.
-set site_width 54
-set row_height 270
-set padded [dict create]
-foreach name $padded_masters {
-    dict set padded $name 1
-}
-set rows [dict create]
-set rows_at [dict create]
-foreach row [$block getRows] {
-    lassign [$row getOrigin] x y
-    set level [expr {($y - [$core yMin]) / $row_height}]
-    dict set rows "$level $x" [list $x $y [$row getOrient] [string repeat . [$row getSiteCount]]]
-    dict lappend rows_at $level "$level $x"
-}
-proc mark {x0 y0 x1 y1 char {pad 0}} {
-    global rows rows_at core site_width row_height
-    set first_row [expr {max(0, ($y0 - [$core yMin]) / $row_height)}]
-    set last_row [expr {($y1 - [$core yMin] - 1) / $row_height}]
-    set keys {}
-    for {set level $first_row} {$level <= $last_row} {incr level} {
-        if {[dict exists $rows_at $level]} {
-            lappend keys {*}[dict get $rows_at $level]
-        }
-    }
-    foreach index $keys {
-        lassign [dict get $rows $index] ox oy orient sites
-        set first [expr {max(0, ($x0 - $ox) / $site_width)}]
-        set last [expr {min([string length $sites] - 1, ($x1 - $ox + $site_width - 1) / $site_width - 1)}]
-        if {$last < $first} {
-            continue
-        }
-        set sites [string replace $sites $first $last [string repeat $char [expr {$last - $first + 1}]]]
-        if {$pad} {
-            foreach side [list [expr {$first - 1}] [expr {$last + 1}]] {
-                if {$side >= 0 && $side < [string length $sites] && [string index $sites $side] eq "."} {
-                    set sites [string replace $sites $side $side p]
-                }
-            }
-        }
-        dict set rows $index [list $ox $oy $orient $sites]
-    }
-}
-foreach inst $start_insts {
-    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
-        continue
-    }
-    set box [$inst getBBox]
-    mark [$box xMin] [$box yMin] [$box xMax] [$box yMax] X [dict exists $padded [[$inst getMaster] getName]]
-}
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    mark [$box xMin] [$box yMin] [$box xMax] [$box yMax] X
-}
-
-# Find the free place for a register nearest a point, keeping a leaf's group within 10 um
-proc register_slot {width group} {
-    global rows core site_width row_height
-    set xs [lmap point $group {lindex $point 0}]
-    set ys [lmap point $group {lindex $point 1}]
-    set reach 9500
-    set x_low [expr {[tcl::mathfunc::max {*}$xs] - $reach}]
-    set x_high [expr {[tcl::mathfunc::min {*}$xs] + $reach}]
-    set y_low [expr {[tcl::mathfunc::max {*}$ys] - $reach}]
-    set y_high [expr {[tcl::mathfunc::min {*}$ys] + $reach}]
-    set cx [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
-    set cy [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
-    set sites_wide [expr {$width / $site_width}]
-    set best ""
-    dict for {index row} $rows {
-        lassign $row ox oy orient sites
-        set y [expr {$oy + $row_height / 2}]
-        if {$y < $y_low || $y > $y_high} {
-            continue
-        }
-        set first [expr {max(1, ($x_low - $ox) / $site_width)}]
-        set last [expr {min([string length $sites] - $sites_wide - 1, ($x_high - $ox) / $site_width - $sites_wide)}]
-        for {set site $first} {$site <= $last} {incr site} {
-            if {[string range $sites [expr {$site - 1}] [expr {$site + $sites_wide}]] ne [string repeat . [expr {$sites_wide + 2}]]} {
-                continue
-            }
-            set x [expr {$ox + $site * $site_width + $width / 2}]
-            set cost [expr {abs($x - $cx) + abs($y - $cy)}]
-            if {$best eq "" || $cost < [lindex $best 0]} {
-                set best [list $cost $index $site [expr {$ox + $site * $site_width}] $oy $orient $x $y]
-            }
-        }
-    }
-    return $best
-}
+# Map the free sites and the M2 that the release's wires take
+source $project_dir/eco/mask_sites.tcl
+site_map $start_insts
+read_m2_map $mask_dir/m2_taken.txt
 
 # Pending masks beside the configuration registers, active masks beside the rank stage, whose
 # quality cut reads them
@@ -440,7 +351,7 @@ foreach kind {pending active} {
                     set group [lmap iterm [[[$leaf findITerm Y] getNet] getITerms] {
                         expr {[$iterm isInputSignal] ? [pin_point $iterm] : [continue]}
                     }]
-                    note "  [$leaf getName]: room [leaf_capacity $leaf], slot [register_slot [[$inst getMaster] getWidth] $group]"
+                    note "  [$leaf getName]: room [leaf_capacity $leaf], slot [find_site $inst 0 0 0 $group]"
                 }
                 set free 0
                 dict for {index row} $rows {
@@ -455,19 +366,14 @@ foreach kind {pending active} {
                 set group [lmap iterm [[[$leaf findITerm Y] getNet] getITerms] {
                     expr {[$iterm isInputSignal] ? [pin_point $iterm] : [continue]}
                 }]
-                set slot [register_slot $width $group]
+                set slot [find_site $inst 0 0 0 $group]
                 if {$slot ne ""} {
                     break
                 }
             }
             set leaf_list [lrange $leaf_list 1 end]
         }
-        lassign $slot cost index site x y orient
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        set box [$inst getBBox]
-        mark [$box xMin] [$box yMin] [$box xMax] [$box yMax] X 1
+        put_on_site $inst $slot
         [$inst findITerm CLK] disconnect
         [$inst findITerm CLK] connect [[$leaf findITerm Y] getNet]
         dict set positions $inst [inst_centre $inst]
@@ -520,6 +426,18 @@ proc net_point {net inst} {
     return [list [expr {$x / $weight}] [expr {$y / $weight}] $weight]
 }
 set logic_insts [lmap inst $new_insts {expr {[lsearch $new_flops $inst] < 0 ? $inst : [continue]}}]
+set drives_register [dict create]
+foreach inst $logic_insts {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+                    dict set drives_register $inst 1
+                }
+            }
+        }
+    }
+}
 foreach inst $logic_insts {
     dict set positions $inst [dict get $anchors active]
 }
@@ -546,13 +464,20 @@ for {set round 0} {$round < 30} {incr round} {
         }
     }
 }
-foreach inst $logic_insts {
+
+# Put each cell on the nearest free site with free pin access
+# Cells that drive a register's D pin go first, so that they find a site beside it.
+set ordered_logic [lsort -command {apply {{a b} {
+    global drives_register
+    return [expr {[dict exists $drives_register $b] - [dict exists $drives_register $a]}]
+}}} $logic_insts]
+set displacement 0
+foreach inst $ordered_logic {
     lassign [dict get $positions $inst] x y
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - 270)}]
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
+    set distance [place_near $inst [expr {int($x)}] [expr {int($y)}]]
+    set displacement [expr {max($displacement, $distance)}]
 }
+note "logic placed on free sites, at most [expr {$displacement / 1000.0}] um from its aim"
 
 # Join the reset at the nearest branch of its tree
 # The reset register's QN feeds an inverter, whose output is the reset that the logic reads, and
@@ -594,21 +519,8 @@ foreach iterm $reset_loads {
 }
 note "reset: [llength $reset_nets] nets in the tree, [llength $reset_loads] new loads joined to the nearest"
 
-# Legalize the new logic alone
-# Every cell of the release and every new register is locked, so only the new logic moves, and
-# the padding of rule 2 holds around every padded cell, old or new.
+# Check the placement
 set_placement_padding -masters $padded_masters -left 1 -right 1
-set statuses [dict create]
-foreach inst [concat $start_insts $new_flops] {
-    dict set statuses $inst [$inst getPlacementStatus]
-    if {[$inst getPlacementStatus] in {PLACED SUGGESTED}} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement -max_displacement 30
-foreach inst [concat $start_insts $new_flops] {
-    $inst setPlacementStatus [dict get $statuses $inst]
-}
 check_placement -verbose
 
 # Check the leaf groups

@@ -44,7 +44,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Hold the release still
-# Only the new cells and the changed nets may be sized or buffered.
+# Only the new cells may be sized, and only their own nets buffered. A release net that the ECO
+# taps keeps its wires to the release's pins, and only its new branch is timed against it.
 set held_insts 0
 foreach inst [$block getInsts] {
     if {![dict exists $new_cells [$inst getName]]} {
@@ -54,11 +55,32 @@ foreach inst [$block getInsts] {
 }
 set held_nets 0
 foreach net [$block getNets] {
-    if {![dict exists $changed [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+    if {![string match eco_mask_net_* [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
         $net setDoNotTouch 1
         incr held_nets
     }
 }
+# Free the release's cells that load a new net
+# The resizer stops on a dont-touch load of a net that it buffers. These cells may not change,
+# so any that the repair resizes is set back afterwards.
+set freed [dict create]
+foreach net [$block getNets] {
+    if {![string match eco_mask_net_* [$net getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $new_cells [$inst getName]]} {
+            $inst setDoNotTouch 0
+            dict set freed $inst [[$inst getMaster] getName]
+        }
+    }
+}
+puts "mask_repair: [dict size $freed] release cells on new nets freed for buffering"
+
+# The new registers keep the sites and leaves that the insertion gave them
+# Repair may change a register's threshold voltage, which keeps its footprint, but not its size.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDFHx2_* SDFHx3_* SDFHx4_*}
 puts "mask_repair: $held_insts cells and $held_nets nets held"
 
 # Leave the release's own endpoints out of the repair
@@ -119,6 +141,15 @@ puts "mask_repair: repair starts [clock format [clock seconds] -format %T]"
 repair_design -slew_margin 35 -cap_margin 10
 repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 8
+set restored 0
+dict for {inst master_name} $freed {
+    if {[[$inst getMaster] getName] ne $master_name} {
+        $inst swapMaster [[ord::get_db] findMaster $master_name]
+        incr restored
+    }
+    $inst setDoNotTouch 1
+}
+puts "mask_repair: $restored resized release cells set back"
 
 # Add hold buffers where the repair left less than the margin
 # repair_timing counts only negative slack here, so each endpoint under the margin (8 ps) gets a buffer
@@ -152,13 +183,16 @@ for {set round 1} {$round <= 4} {incr round} {
         set box [$iterm getBBox]
         incr hold_buffers
         set inst [$iterm getInst]
+        set net [$iterm getNet]
         $inst setDoNotTouch 0
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+        $net setDoNotTouch 0
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
             -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]] \
             -buffer_name eco_mask_hold_$hold_buffers -net_name eco_mask_hold_net_$hold_buffers
         if {![dict exists $new_cells [$inst getName]]} {
             $inst setDoNotTouch 1
         }
+        $net setDoNotTouch [expr {![string match eco_mask_net_* [$net getName]]}]
     }
 }
 puts "mask_repair: $hold_buffers hold buffers added"
@@ -171,22 +205,30 @@ foreach inst [$block getInsts] {
 }
 puts "mask_repair: [llength $repair_cells] cells added by repair"
 
-# Legalize the new and the repair's cells
-set_placement_padding -masters $padded_masters -left 1 -right 1
-set statuses [dict create]
+# Put the new logic and the repair's cells on free sites
+# Repair sizes cells in place and puts its buffers anywhere, so every new cell but the registers
+# is placed again near where it stands, with the same rules as in the insertion.
+set core [$block getCoreArea]
+source $project_dir/eco/mask_sites.tcl
+set movable {}
+set fixed {}
 foreach inst [$block getInsts] {
-    if {[dict exists $new_cells [$inst getName]] || [lsearch -exact $repair_cells $inst] >= 0} {
-        continue
-    }
-    dict set statuses $inst [$inst getPlacementStatus]
-    if {[$inst getPlacementStatus] in {PLACED SUGGESTED}} {
-        $inst setPlacementStatus LOCKED
+    if {([dict exists $new_cells [$inst getName]] && ![[$inst getMaster] isSequential]) || [lsearch -exact $repair_cells $inst] >= 0} {
+        lappend movable $inst
+    } else {
+        lappend fixed $inst
     }
 }
-detailed_placement -max_displacement 30
-dict for {inst status} $statuses {
-    $inst setPlacementStatus $status
+site_map $fixed
+read_m2_map $mask_dir/m2_taken.txt
+set displacement 0
+foreach inst $movable {
+    set box [$inst getBBox]
+    set distance [place_near $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set displacement [expr {max($displacement, $distance)}]
 }
+puts "mask_repair: [llength $movable] cells placed, at most [expr {$displacement / 1000.0}] um from where repair left them"
+set_placement_padding -masters $padded_masters -left 1 -right 1
 check_placement -verbose
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
@@ -205,6 +247,19 @@ new_path_report $reports/mask_repair_after
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Time every endpoint again, the release's own among them
+# The new registers load the release's leaf buffers, and the changed nets carry release paths too.
+unset_path_exceptions -setup -to $held_endpoints
+unset_path_exceptions -hold -to $held_endpoints
+unset_path_exceptions -to $held_ports
+puts "mask_repair: every endpoint, setup at SS and hold at FF"
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap input_pin fanout} -digits 1 > $reports/mask_repair_all.setup.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap input_pin fanout} -digits 1 > $reports/mask_repair_all.hold.rpt
 
 # List the nets to route
 # These are exactly the nets without wires: the release's routes stand for every other net.

@@ -166,9 +166,13 @@ Equivalence compares with ``scan_en`` at 0.
 
 Mutant 9, the reset value of ``first1`` in ``gms_sort9`` inverted, survived W11. W12, on the same
 build and the same commit, set it aside by sign-off's rule and redrew it, as W6 and W7 had, and
-caught 28 of 30 (93%). Why the two runs classed it differently was not traced; W11 ran on 8
-threads, its first minutes beside a DRC draw, and W12 on 7 beside the project checks and a DRC
-draw.
+caught 28 of 30 (93%). W11 ran on 8 threads, its first minutes beside a DRC draw, and W12 on 7
+beside the project checks and a DRC draw. The two runs' mutant folders were read afterwards. Both
+drew the same mutants, and the verdict came from sign-off's set-aside proof of the mutant, which
+runs under a CPU limit of 19 s. W12's proof log ends in ``Property proved. Time = 13.83 sec``; W11's
+is empty, and its next proof started 20 s later. The same proof of mutant 16 printed its progress
+lines about 1.5 times later in W11 (9.47 s against 6.06 s), so W11's proofs ran slower, and this
+one did not finish within the limit.
 
 ``first1`` reaches only ``sort_first`` through three more registers that reset with it, and ``gms_merge_sched`` reads
 ``sort_first`` only ANDed with ``sort_valid``, whose registers reset to 0 in the same block, so the
