@@ -266,3 +266,122 @@ what was found and what changed.
        beside a stack piece, and the rule report counts any shape beside a trunk wire, supply
        shapes included.
      - Rule report, rule b
+
+Review of the sector mask ECO
+-----------------------------
+
+The plan's section on the sector mask ECO was reviewed against the requirements and that section
+alone, in the same way, after a first trial of the insertion on release 1.2's database (run K1).
+The first eight rows are the faults reported, the rest the cases that the plan survived, among
+them its specification change, the new cells' places, clocks, scan, routing and counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The ECO loads release leaf buffers and reroutes release nets, so paths between release
+       registers move, while the repair leaves the release's endpoints out. A capture register on
+       a loaded leaf with under 5 ps of hold at FF would fail.
+     - high
+     - After repair the stage times every endpoint again with the release's exceptions removed
+       (setup +9.65 ps at SS and hold +2.42 ps at FF on the estimates, the release's own figures in
+       that session). A leaf takes at most four new registers and no more than its size's load.
+       Release nets that the ECO taps are held, so only the new nets are buffered. Sign-off times
+       every endpoint of the extracted layout.
+     - Run K5 (every endpoint after repair), ``gms_mask`` sign-off (slack, clocks)
+   * - M2
+     - An AND gate in front of each of the 117 rank key registers lengthens a stage that may be
+       near-critical.
+     - high
+     - None needed. The worst path through the new logic has 312 ps of setup at SS on the
+       estimates, and the key registers' paths are not among the release's worst.
+     - Run K5 (paths through new cells), ``gms_mask`` sign-off (slack)
+   * - M3
+     - A scan link between registers on two leaves of different arrival can miss hold, and the
+       functional constraints may not time the scan inputs.
+     - medium
+     - The flow's functional constraints leave ``scan_en`` free, so the repair session times every
+       scan input on a changed net, and 30 hold buffers went in (run K5). The runs keep each
+       leaf's registers together. Sign-off times the shift mode too.
+     - Run K5, ``gms_mask`` sign-off (slack in shift mode), ``make checks`` (scan shift)
+   * - M4
+     - An OR gate at the read data register's D pin would add the mask to a held value if the
+       register held its value through its D pin.
+     - medium
+     - None needed. The read data register is loaded through a clock gate only when an access or
+       a table read ends, and its D pin has no path from its own output.
+     - ``gms_mask`` sign-off (equivalence), bench run ``mask`` (read-back after other reads)
+   * - M5
+     - A routing session read from a DEF might miss the reserved tracks, the layer range or the
+       trunk's spacing.
+     - medium
+     - The reserved tracks are obstructions of the database and come with the DEF. The session
+       routes on M2 to M7 as the routing stage does, and obstructs the trunk's shapes grown by its
+       spacing. The rule report runs on the ECO's database.
+     - Rule report on the ECO's database, ``gms_mask`` sign-off (routing)
+   * - M6
+     - The limit on rerouted nets left out the scan enable and address taps.
+     - low
+     - The changed release nets are counted exactly by the insertion (232 in run K4, 733 nets in
+       all with the new ones), and the limit of 1,000 covers 706 new nets and 232 release nets
+       with 62 to spare.
+     - ``gms_mask`` sign-off (goals)
+   * - M7
+     - The new cells could push the SLVT share over its limit.
+     - low
+     - The patch is mapped to LVT and RVT cells only. Repair may choose SLVT, and the share is
+       measured on the ECO's database.
+     - ``make checks`` on the ECO's database (SLVT share)
+   * - M8
+     - An active mask register without a reset would drop random sectors after a reset and
+       before the first commit.
+     - low
+     - None needed. Both the pending and the active masks reset to 0 with the core.
+     - Bench run ``mask`` (``rst_n`` clears both, and a commit without writes masks nothing)
+   * - M9
+     - The three mask words must decode exactly, since 0x128 lies next to 0x12C.
+     - 
+     - Survives. The address that the slave passes on comes from the port, and only the decode
+       sees the forced bits.
+     - Bench run ``mask`` (each mask word written and read, 0x118, 0x11C, 0x128 and 0x138 refused,
+       every pending register read back after mask writes)
+   * - M10
+     - A commit must copy the masks before sector 0 of the committing crossing reaches the rank
+       stage, and never in mid-crossing.
+     - 
+     - Survives. The active set loads on the cycle that accepts ``mu_first``.
+     - Bench runs ``mask`` (commit at each of 38 offsets) and ``mask_traffic`` (commits racing
+       crossings)
+   * - M11
+     - A masked candidate must cancel nothing, across the pair of sectors 11 and 0 too.
+     - 
+     - Survives. A masked candidate takes the quality cut's key 0.
+     - Bench run ``mask`` (directed crossings in each track finder, sectors 0 and 11 among them)
+   * - M12
+     - New cells could take an existing cell's empty site, or abut a padded cell.
+     - 
+     - Survives. The site map keeps every padding site, and every padded new cell gets its own.
+     - Rule report on the ECO's database (rule c), ``gms_mask`` sign-off (frozen placement)
+   * - M13
+     - A leaf could exceed 16 registers or 10 um, or a mask register hang on a gated clock.
+     - 
+     - Survives. The insertion stops on a leaf that breaks the limits, and only ``clk_leaf_*``
+       buffers take new registers.
+     - Run K4 (leaf groups), ``gms_mask`` sign-off (frozen clock tree), ``make checks`` (core skew)
+   * - M14
+     - Routing the changed nets could move other nets' wires.
+     - 
+     - Survives. The routing step compares every other net's wires with the input and stops on a
+       difference.
+     - Run K6 (routing step's comparison), ``gms_mask`` sign-off (frozen)
+   * - M15
+     - The filler names must stay stable where a gap is unchanged.
+     - 
+     - Survives. Filler names follow the row and the site, and only ``FILLER_*`` is excepted.
+     - ``gms_mask`` sign-off (frozen placement)

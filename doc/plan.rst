@@ -573,8 +573,8 @@ The synthesis of the patched RTL (run K0, ``make mask-synth``) has 706 more cell
 ``gms_ahb`` -8) and 87.8 um2 more cell area. The gate patch maps to 499 cells, 72 of them registers
 (run K1). It needs fewer than the synthesis, because it reuses the release's decode and read
 multiplexer, though it spends a gate on each key register where synthesis folds the mask into the
-quality cut. Repair adds buffers for slew and hold: 33 and 29 in run K2. The ECO's targets follow
-from the synthesized size:
+quality cut. Repair adds buffers for slew and hold: 78 and 30 in run K5, which makes 607 cells.
+The ECO's targets follow from the synthesized size:
 
 .. list-table::
    :header-rows: 1
@@ -591,23 +591,26 @@ from the synthesized size:
      - No cell of release 1.2 moves, resizes or changes its master.
    * - Nets rerouted
      - 1,000 at most
-     - One new net for each added cell (706), and the release's nets that the patch joins: 117 key
-       and 12 read-data inputs, 4 decode inputs, the bridge, reset, commit and sector taps, 40 clock
-       leaves and the 16 scan links, about 250 in all, with 40 to spare.
+     - One new net for each added cell (706), and the release's nets whose pins the patch changes,
+       which the insertion counts: 232 in run K4 (117 key and 12 read-data inputs, the decode
+       inputs and address taps, the bridge, reset, commit, sector and scan enable taps, 31 clock
+       leaves and 16 scan links), with 62 to spare.
 
 Placement
 ~~~~~~~~~
 
-Every cell of release 1.2 stays where it is. A new register is put on free sites by a map of the
-rows in which a cell, a blockage and the padding site beside a padded cell are taken, with a free
-site on each side for its own padding (rule 2), so that no new register takes the empty site of an
-existing cell. The pending masks go beside the configuration registers that their read-back and
-write share, and the active masks beside the input stage's sector register, which selects them
-for the rank stage's quality cut. The new logic is then placed at the mean of what it joins, a cell
-that drives a register's D pin beside that pin, and legalized by the detailed placer with every
-cell of the release and every new register locked and the padding of every padded master in force.
-Every new cell of five or more signal pins is itself padded, so it keeps one empty site on each
-side.
+Every cell of release 1.2 stays where it is. Every new cell is put on free sites by a map of the
+rows in which a cell, a blockage and the padding site beside a padded cell are taken
+(``eco/mask_sites.tcl``), so that no new cell takes the empty site of an existing cell. A new cell
+of five or more signal pins also needs a free site on each side for its own padding (rule 2), so it
+keeps one empty site on each side. A site is taken only where each signal pin of the cell keeps two
+M2 tracks free of the release's wires at its x (``eco/m2_map.py`` reads them from the release's
+DEF), because the router computes pin access without looking at wires and left pins under held
+wires shorted (run K3, whose cells the detailed placer had put down). The pending masks go beside
+the configuration registers that their read-back and write share, and the active masks beside the
+input stage's sector register, which selects them for the rank stage's quality cut. The new logic
+goes to the site nearest the mean of what it joins, and a cell that drives a register's D pin
+first, beside that pin. Repair's buffers and resized cells are put on sites the same way.
 
 Clocks
 ~~~~~~
@@ -616,8 +619,8 @@ The mask registers are ungated configuration registers. Each hangs on a leaf buf
 registers (``clk_leaf_*``) near its site that has room within the tree's group limits: at most 16
 registers within 10 um, and at most the load that the tree sized the buffer for (8 for ``BUFx2``,
 12 for ``BUFx3``). No leaf takes more than four new registers. None hangs on a clock gate. The
-H-tree's cells and wires are not changed, and a leaf buffer keeps its size. In run K1 the 72
-registers went to 40 leaves, the widest group spanning 9.8 um.
+H-tree's cells and wires are not changed, and a leaf buffer keeps its size. In run K4 the 72
+registers went to 31 leaves, the widest group spanning 9.8 um.
 
 Scan
 ~~~~
@@ -626,7 +629,7 @@ The new registers are scan flops with ``SE`` on the scan enable of their neighbo
 runs of four or five, with the registers of one leaf together. Each run goes into a chain ahead of
 the register whose scan input lies nearest, at most two runs a chain, never ahead of a chain's
 first register or its lockup latch, so every chain keeps its ends and no chain grows by more than
-ten. Each new register adds one inversion, and ``build/mask/scan_chains.txt`` lists the new chains
+ten. In run K4 the chains hold 651 to 666 registers, against 649 to 656 in release 1.2. Each new register adds one inversion, and ``build/mask/scan_chains.txt`` lists the new chains
 for the scan shift simulation.
 
 Timing repair

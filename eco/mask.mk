@@ -79,8 +79,12 @@ $(MASK)/logic/mask_logic.json: $(call stamp,mask_logic,eco/mask_logic.v eco/mask
 # Insertion, placement, clocks and scan on release 1.2's final database
 mask-insert: $(MASK)/7_1_insert.odb
 
-$(MASK)/7_1_insert.odb: $(GMS)/6_final.odb $(MASK)/logic/mask_logic.json $(MASK)/synth/1_synth.v \
-		$(call stamp,mask_insert,eco/mask_insert.tcl)
+$(MASK)/m2_taken.txt: $(GMS)/6_final.def eco/m2_map.py
+	mkdir -p $(MASK)
+	$(PYTHON) eco/m2_map.py $< $@
+
+$(MASK)/7_1_insert.odb: $(GMS)/6_final.odb $(MASK)/logic/mask_logic.json $(MASK)/synth/1_synth.v $(MASK)/m2_taken.txt \
+		$(call stamp,mask_insert,eco/mask_insert.tcl eco/mask_sites.tcl)
 	$(call mask_stage,mask_insert,7_1_insert)
 
 # Release 1.2's parasitics of the nets that the ECO left alone
@@ -91,7 +95,7 @@ $(MASK)/unchanged.spef: $(MASK)/7_1_insert.odb $(GMS)/6_final_ss.spef eco/spef_d
 mask-repair: $(MASK)/7_2_repair.odb
 
 $(MASK)/7_2_repair.odb: $(MASK)/7_1_insert.odb $(MASK)/unchanged.spef \
-		$(call stamp,mask_repair,eco/mask_repair.tcl flow/load.tcl constraints/gms_func.sdc)
+		$(call stamp,mask_repair,eco/mask_repair.tcl eco/mask_sites.tcl flow/load.tcl constraints/gms_func.sdc)
 	$(call mask_stage,mask_repair,7_2_repair)
 
 # Routing of the changed nets alone

@@ -653,7 +653,7 @@ foreach insert [lsort -integer -decreasing -index 1 [lsort -integer -index 0 $in
     note "chain $chain: [llength $run_names] new registers ahead of [lindex $names $position], [expr {$cost / 1000.0}] um more scan wire"
 }
 set chain_out [open $mask_dir/scan_chains.txt w]
-puts $chain_out "# Scan chains of the sector mask ECO, written by eco/mask_insert.tcl from release 1.2's"
+puts $chain_out "# Scan chains of the sector mask ECO, written by eco/mask_insert.tcl from release 1.2's chains"
 foreach line [lrange $header_lines 1 end] {
     puts $chain_out $line
 }
