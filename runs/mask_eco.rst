@@ -43,3 +43,41 @@ cells. The plan's section on the ECO gives the method that came out of them.
        parasitics and placement estimates: paths through new cells +312.1 ps setup at SS and
        +8.2 ps hold at FF; every endpoint +9.65 ps setup and +2.42 ps hold, the release's own
        figures in that session.
+   * - KT
+     - 277731b
+     - ``eco/route_nets.py`` proved on a trial: 6 buffers and 2 AND gates in front of register D pins
+       over the die, one at its centre, placed with every release cell locked
+     - 18 of 18 nets routed, 0 violations, 0 of 61,901 held nets changed, in 170 s. The script's
+       comparison failed, as it must, on a held net moved by 1 nm, on a dropped pin via and on a
+       piece 32 nm from the trunk. Sign-off's routing check passed on the trial's database with a
+       throw-away configuration.
+   * - K6
+     - 277731b, 8 threads
+     - Routing step on K5 (839 nets), every other net held
+     - 6,661 violations after the first pass, 17 after 20 optimization passes, and 16 to 17 from
+       there to the 41st; still running when this record was written.
+   * - K8
+     - 277731b, 7 threads
+     - K6 cut to six optimization passes, to name the held nets in its violations
+     - 199 violations, 58 release signal nets and the supply in them; mostly end-of-line keep-out
+       and shorts on M2 (102), M3 and M4.
+   * - K9
+     - 277731b, 8 threads
+     - Routing step on K5 with K8's 58 release nets routed again too (897 nets)
+     - 1,064 violations after the first optimization pass; still running when this record was
+       written.
+
+Routing
+-------
+
+The new cells of K1 were legalized by the detailed placer, which put many pins under the
+release's M2 wires; the router computes pin access without seeing wires, and K3 kept 515
+violations after ten passes at those pins. From K4 every new cell takes a site only where each of
+its pins keeps two M2 tracks free of the release's wires. K6's violations fell faster (336 after
+ten passes) but stopped at 16 to 17, and K8 shows what they are: end-of-line keep-out and spacing
+to held wire ends, and shorts at pins, on M2 to M4, against wires that the router may not move.
+The router treats every held wire as fixed, so where a new wire can only reach a pin past a held
+wire's end, no pass can clear it. Two ways remain: to route again the few release nets in the last
+violations (K9 tries the 58 of K8, which breaks the plan's aim that no other net changes and counts
+them as rerouted), or to keep the pins of new cells clear of held wire ends too, on M3 and M4 as
+well as M2.
