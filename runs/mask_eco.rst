@@ -55,7 +55,7 @@ cells. The plan's section on the ECO gives the method that came out of them.
      - 277731b, 8 threads
      - Routing step on K5 (839 nets), every other net held
      - 6,661 violations after the first pass, 17 after 20 optimization passes, and 16 to 17 from
-       there to the 41st; still running when this record was written.
+       there to beyond the 41st; still running when this record was written.
    * - K8
      - 277731b, 7 threads
      - K6 cut to six optimization passes, to name the held nets in its violations
@@ -64,8 +64,8 @@ cells. The plan's section on the ECO gives the method that came out of them.
    * - K9
      - 277731b, 8 threads
      - Routing step on K5 with K8's 58 release nets routed again too (897 nets)
-     - 1,064 violations after the first optimization pass; still running when this record was
-       written.
+     - 1,064 violations after the first optimization pass, 21 after ten, and 2 from the twentieth
+       to at least the forty-fifth; still running when this record was written.
 
 Routing
 -------
@@ -78,6 +78,6 @@ ten passes) but stopped at 16 to 17, and K8 shows what they are: end-of-line kee
 to held wire ends, and shorts at pins, on M2 to M4, against wires that the router may not move.
 The router treats every held wire as fixed, so where a new wire can only reach a pin past a held
 wire's end, no pass can clear it. Two ways remain: to route again the few release nets in the last
-violations (K9 tries the 58 of K8, which breaks the plan's aim that no other net changes and counts
-them as rerouted), or to keep the pins of new cells clear of held wire ends too, on M3 and M4 as
-well as M2.
+violations (K9 routes the 58 of K8 again, which breaks the plan's aim that no other net changes,
+counts them as rerouted, and still leaves 2), or to keep the pins of new cells clear of held wire
+ends too, on M3 and M4 as well as M2.
