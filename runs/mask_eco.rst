@@ -81,3 +81,12 @@ wire's end, no pass can clear it. Two ways remain: to route again the few releas
 violations (K9 routes the 58 of K8 again, which breaks the plan's aim that no other net changes,
 counts them as rerouted, and still leaves 2), or to keep the pins of new cells clear of held wire
 ends too, on M3 and M4 as well as M2.
+
+.. image:: mask/k5_layout.png
+   :width: 480
+
+The cells of K5 as placed (``eco/mask_image.py`` on the DEF that the routing step wrote for K9):
+the ECO's registers in blue and its other cells in red, each grown by 1 um so that it shows, the
+release's cells in grey. The pending masks lie by the configuration registers in the south-east,
+the active masks and the key gates by the input and rank stages in the west, and the repair's
+buffers along the long nets between them.
