@@ -66,6 +66,12 @@ cells. The plan's section on the ECO gives the method that came out of them.
      - Routing step on K5 with K8's 58 release nets routed again too (897 nets)
      - 1,064 violations after the first optimization pass, 21 after ten, and 2 from the twentieth
        to at least the forty-fifth; still running when this record was written.
+   * - K10
+     - 5cbc021, 4 threads
+     - ``make mask-repair`` in a clean clone whose ``build/gms`` is X3's, from the patched sources
+       through synthesis, the gate patch, insertion and repair
+     - The same 607 new cells and 839 nets to route as K4 and K5, name for name, in 17.5 minutes
+       after synthesis; the scan chain file differs from K4's in its title line only.
 
 Routing
 -------
