@@ -130,13 +130,14 @@ FLOW_CI ?= 0
 ci:
 	$(MAKE) BUILD=build/ci FLOW_CI=1 model-test cases bench mask-bench flow-ci
 
-# Whole sign-off of the routed block, then the project checks
+# Whole sign-off of the routed block, then the project checks, then the same for the sector mask ECO
 # Every check runs, however many fail, and the target fails if any did.
 signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds views
 	status=0; \
 	signoff run signoff/gms.toml -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) -k CHECK_DB=$(BUILD)/6_final.odb checks checks-bad || status=1; \
 	$(MAKE) check-views check-views-bad || status=1; \
+	$(MAKE) mask-signoff || status=1; \
 	exit $$status
 
 clean:
