@@ -654,6 +654,20 @@ routed in a scratch session read from the ECO's DEF, in which every other net is
 its wires as special wires, and their new wires are copied back into the ECO's database. The step
 compares every other net's wires with the ECO's database before routing and stops if one differs.
 
+The router treats a held wire as fixed, so where a new wire can reach a pin only past the end of a
+held wire, no pass clears the violation. The step therefore routes in rounds, each in a session of
+its own. The first round routes the changed nets on the ECO's database and stops after 12 passes,
+later rounds after 20. A held signal net in a round's violations is routed again in the next
+round, and from then on counts as a rerouted release net. A violation between a new wire and a
+supply via stack gets an obstruction over the stack, grown by two tracks, in the later rounds,
+because the stack's pads lie off the M3 tracks and the router does not clear a wire beside them.
+While a round leaves more than ten violations, the next one routes every net so far again on the
+ECO's database, so that they share the room; after that a round routes only the nets in the last
+violations, on the round before. The supply nets and the trunk are never routed again, and a round
+without violations ends the step, after which every net that no round routed is compared with the
+ECO's database. The step writes the release nets that it routed again and a line for each round,
+and the sign-off's ``nets_rerouted`` counts them with the changed release nets.
+
 Finishing
 ~~~~~~~~~
 

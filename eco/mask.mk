@@ -100,15 +100,20 @@ $(MASK)/7_2_repair.odb: $(MASK)/7_1_insert.odb $(MASK)/unchanged.spef \
 
 # Routing of the changed nets alone
 # The routed database takes the name of release 1.2's ECO output, so that release 1.2's finishing
-# stage serves it unchanged.
+# stage serves it unchanged. The step routes in rounds (plan, Sector mask ECO): a round that ends
+# with violations against held release nets routes them again in the next one. Its thread count
+# is pinned, since the detailed router's result depends on it.
+MASK_ROUTE_THREADS := 8
+MASK_ROUTE_PASSES := 12,20,20,20,20,20
+
 mask-route: $(MASK)/5_eco.odb
 
 $(MASK)/5_eco.odb: $(MASK)/7_2_repair.odb $(call stamp,mask_route,eco/route_nets.py)
 	mkdir -p $(MASK)/logs $(MASK)/route
 	set -o pipefail; log=$(MASK)/logs/7_3_route-$$(date +%Y%m%d-%H%M%S).log; ln -sf $$(basename $$log) $(MASK)/logs/7_3_route.log; \
-		FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -python -exit -threads $(NUM_CORES) eco/route_nets.py \
-		--input $(MASK)/7_2_repair.odb --nets $(MASK)/route_nets.txt --output $@ --threads $(NUM_CORES) \
-		--work $(MASK)/route 2>&1 | tee $$log || { rm -f $@; exit 1; }
+		FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -python -exit -threads $(MASK_ROUTE_THREADS) eco/route_nets.py \
+		--input $(MASK)/7_2_repair.odb --nets $(MASK)/route_nets.txt --output $@ --threads $(MASK_ROUTE_THREADS) \
+		--round-passes $(MASK_ROUTE_PASSES) --reuse --openroad $(OPENROAD) --work $(MASK)/route 2>&1 | tee $$log || { rm -f $@; exit 1; }
 
 # Fill, netlist, constraints and parasitics, by release 1.2's finishing stage
 mask-finish: $(MASK)/6_final.odb

@@ -3,6 +3,9 @@
 import argparse
 import hashlib
 import os
+import re
+import shutil
+import subprocess
 import sys
 import time
 
@@ -25,6 +28,15 @@ LAYER_ADJUSTMENT = 0.10
 # The router reaches a pin only through the access points that it computes before routing,
 # without regard to wires, and a held M2 wire can cover all three that it makes by default.
 ACCESS_POINTS = 8
+
+# Supply nets are special wiring in the design, and the routing session holds them as such
+SUPPLY_NETS = ("VDD", "VSS")
+BOX_LINE = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
+KEEPOUT_GROWTH = 0.072
+KEEPOUT_SEARCH = 0.1
+
+# Most violations of a round after which the next routes only the nets in them
+INCREMENTAL_VIOLATIONS = 10
 
 PATH_KINDS = ("PATH", "JUNCTION", "SHORT", "VWIRE")
 Decoder = odb.dbWireDecoder
@@ -366,19 +378,71 @@ def run_command(design, command):
 
 
 # Count the router's violations, and name the held nets in them
+# A report that is missing is a fault of the step, not a clean route. Each violation is kept with
+# its layer, box and nets.
 def read_violations(drc_path, listed):
-    violations = 0
-    held_nets = set()
-    if os.path.exists(drc_path):
-        with open(drc_path) as drc_file:
-            for line in drc_file:
-                line = line.strip()
-                if line.startswith("violation type:"):
-                    violations += 1
-                elif line.startswith("srcs:"):
-                    held_nets.update(source[4:] for source in line.split()[1:]
-                                     if source.startswith("net:") and source[4:] not in listed)
-    return violations, sorted(held_nets)
+    if not os.path.exists(drc_path):
+        raise RuntimeError(f"the router wrote no violation report {drc_path}")
+    violations = []
+    with open(drc_path) as drc_file:
+        for line in drc_file:
+            line = line.strip()
+            if line.startswith("violation type:"):
+                violations.append({"type": line.split(":", 1)[1].strip(), "nets": [], "box": None})
+            elif line.startswith("srcs:") and violations:
+                violations[-1]["nets"] = [source[4:] for source in line.split()[1:] if source.startswith("net:")]
+            elif line.startswith("bbox") and violations:
+                match = BOX_LINE.match(line)
+                if not match:
+                    raise RuntimeError(f"unread line in {drc_path}: {line}")
+                violations[-1]["box"] = (match.group(5), *(float(match.group(k)) for k in range(1, 5)))
+    held_nets = sorted({name for violation in violations for name in violation["nets"] if name not in listed})
+    return violations, held_nets
+
+
+# Keep-outs for the next round
+# A listed wire that the router left shorted or too close to a supply via stack, in a violation
+# with no held signal net, cannot be mended on the same track, since the stack's pads lie off the
+# tracks. The next rounds get an obstruction on that layer over the supply vias by the violation,
+# grown by two tracks, so that the wire takes another way.
+def supply_keepouts(violations, listed, block):
+    units = block.getDbUnitsPerMicron()
+    reach = round(KEEPOUT_SEARCH * units)
+    keepouts = []
+    for violation in violations:
+        nets = violation["nets"]
+        supplies = [name for name in nets if name in SUPPLY_NETS]
+        if not violation["box"] or not supplies or not all(name in listed or name in SUPPLY_NETS for name in nets):
+            continue
+        layer, *corners = violation["box"]
+        x0, y0, x1, y1 = (round(value * units) for value in corners)
+        boxes = [(x0, y0, x1, y1)]
+        for name in supplies:
+            for swire in block.findNet(name).getSWires():
+                for box in swire.getWires():
+                    if box.isVia() and box.xMin() <= x1 + reach and box.xMax() >= x0 - reach and \
+                            box.yMin() <= y1 + reach and box.yMax() >= y0 - reach:
+                        boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        grow = KEEPOUT_GROWTH * units
+        left, bottom = min(box[0] for box in boxes) - grow, min(box[1] for box in boxes) - grow
+        right, top = max(box[2] for box in boxes) + grow, max(box[3] for box in boxes) + grow
+        keepouts.append(f"{layer} {left / units:.4f} {bottom / units:.4f} {right / units:.4f} {top / units:.4f}")
+    return keepouts
+
+
+def add_keepouts(block, path):
+    tech = block.getDb().getTech()
+    units = block.getDbUnitsPerMicron()
+    count = 0
+    for line in read_net_names(path):
+        layer_name, *corners = line.split()
+        layer = tech.findLayer(layer_name)
+        if not layer or len(corners) != 4:
+            raise RuntimeError(f"unread keep-out line in {path}: {line}")
+        x0, y0, x1, y1 = (round(float(value) * units) for value in corners)
+        odb.dbObstruction_create(block, layer, x0, y0, x1, y1)
+        count += 1
+    return count
 
 
 # Compare an output with its input
@@ -473,6 +537,8 @@ def route(arguments):
             hold_net(net)
             held += 1
     report(f"held {held} nets as special wiring, {obstructions} obstructions keep their rule spacing")
+    if arguments.keepouts:
+        report(f"{add_keepouts(routing_block, arguments.keepouts)} keep-outs by supply shapes from earlier rounds")
 
     # Route globally
     congestion_path = os.path.join(work, "congestion.rpt")
@@ -492,11 +558,30 @@ def route(arguments):
     drc_path = os.path.join(work, "route_drc.rpt")
     if os.path.exists(drc_path):
         os.remove(drc_path)
-    run_command(design, f"detailed_route -output_drc {drc_path} -min_access_points {ACCESS_POINTS} -verbose 1")
-    violations, blocking = read_violations(drc_path, listed_set)
+    passes = f" -droute_end_iter {arguments.passes}" if arguments.passes else ""
+    run_command(design, f"detailed_route -output_drc {drc_path} -min_access_points {ACCESS_POINTS}"
+                        f"{passes} -verbose 1")
+    found, blocking = read_violations(drc_path, listed_set)
+    violations = len(found)
     report(f"detailed route done, {violations} violations")
+    # Held signal nets in the violations may be routed again in the next round; supply nets never
+    held_signal = []
     for name in blocking:
-        report(f"held net in a violation: {name}")
+        net = routing_block.findNet(name)
+        supply = net is None or net.getSigType() in ("POWER", "GROUND") or name in SUPPLY_NETS
+        report(f"held {'supply' if supply else 'signal'} net in a violation: {name}")
+        if not supply:
+            held_signal.append(name)
+    with open(os.path.join(work, "held_in_violations.txt"), "w") as held_file:
+        held_file.write("".join(f"{name}\n" for name in held_signal))
+    with open(os.path.join(work, "listed_in_violations.txt"), "w") as listed_file:
+        listed_file.write("".join(f"{name}\n" for name in sorted(
+            {name for violation in found for name in violation["nets"] if name in listed_set})))
+    keepouts = supply_keepouts(found, listed_set, routing_block)
+    for line in keepouts:
+        report(f"keep-out for the next round: {line}")
+    with open(os.path.join(work, "keepouts.txt"), "w") as keepout_file:
+        keepout_file.write("".join(f"{line}\n" for line in keepouts))
 
     # Copy the new wires and guides into the input
     report(f"reading {arguments.input} again for the output")
@@ -538,6 +623,7 @@ def route(arguments):
         "held_nets_in_violations": len(blocking),
         "global_route_congested_edges": congested,
         "wires_not_copied_as_routed": copy_faults,
+        "held_signal_nets_in_violations": len(held_signal),
         "run_time_s": round(time.time() - start_time),
         "threads": arguments.threads,
     })
@@ -559,6 +645,144 @@ def compare(arguments):
                 or figures["held_nets_changed"])
 
 
+# Route in rounds
+# The first round routes the listed nets on the input. A round that ends with violations against
+# held signal nets adds them to the nets to route, as rerouted release nets, since the router
+# treats a held wire as fixed and only routing both nets again clears such a violation. A
+# violation between a listed wire and a supply via stack gets a keep-out. While the round before
+# left more than a few violations, the next round routes every net so far on the input again, so
+# that they share the room; after that it routes only the nets in the violations on the round
+# before. Supply nets are never routed again. A round without violations ends the step, and its
+# output is compared with the input for every net that no round routed.
+def route_rounds(arguments):
+    passes = [int(value) for value in arguments.round_passes.split(",")]
+    work = arguments.work or os.path.splitext(arguments.output)[0] + "_route"
+    os.makedirs(work, exist_ok=True)
+    base = read_net_names(arguments.nets)
+    routed = list(base)
+    added = []
+    keepouts = []
+    round_nets = list(base)
+    round_input = arguments.input
+    openroad_binary = arguments.openroad or shutil.which("openroad")
+    if not openroad_binary:
+        raise RuntimeError("no openroad binary to run a round")
+    rounds_path = os.path.join(work, "rounds.rpt")
+    with open(rounds_path, "w") as rounds_file:
+        rounds_file.write("round input passes nets_listed release_nets_added keepouts violations "
+                          "held_signal_nets new_keepouts status\n")
+    status = 1
+    for number, round_passes in enumerate(passes, 1):
+        round_work = os.path.join(work, f"round_{number}")
+        os.makedirs(round_work, exist_ok=True)
+        nets_path = os.path.join(round_work, "nets.txt")
+        with open(nets_path, "w") as nets_file:
+            nets_file.write("".join(f"{name}\n" for name in round_nets))
+        keepouts_path = os.path.join(round_work, "keepouts_in.txt")
+        with open(keepouts_path, "w") as keepouts_file:
+            keepouts_file.write("".join(f"{line}\n" for line in keepouts))
+        output = os.path.join(round_work, "routed.odb")
+        incremental = round_input != arguments.input
+        report(f"round {number}: {len(round_nets)} nets on {'the round before' if incremental else 'the input'}, "
+               f"{len(added)} release nets rerouted so far, {len(keepouts)} keep-outs, at most {round_passes} passes")
+        command = [openroad_binary, "-python", "-exit", "-threads", str(arguments.threads), __file__,
+                   "--input", round_input, "--nets", nets_path, "--output", output,
+                   "--threads", str(arguments.threads), "--work", round_work, "--passes", str(round_passes),
+                   "--keepouts", keepouts_path]
+        for lef in arguments.lef or []:
+            command += ["--lef", lef]
+
+        # Reuse a round whose inputs are unchanged
+        key = round_key(command, [round_input, nets_path, keepouts_path])
+        key_path = os.path.join(round_work, "round.key")
+        summary_path = os.path.join(round_work, "route_nets.rpt")
+        if arguments.reuse and os.path.exists(key_path) and open(key_path).read() == key and \
+                os.path.exists(summary_path) and os.path.exists(output):
+            report(f"round {number}: inputs unchanged, its earlier result is reused")
+            status = 0 if read_summary(summary_path).get("round_passed") else 1
+        else:
+            if os.path.exists(key_path):
+                os.remove(key_path)
+            status = subprocess.run(command).returncode
+            if not os.path.exists(summary_path):
+                raise RuntimeError(f"round {number} ended with status {status} and wrote no summary")
+            with open(summary_path, "a") as summary_file:
+                summary_file.write(f"round_passed {int(status == 0)}\n")
+            with open(key_path, "w") as key_file:
+                key_file.write(key)
+        figures = read_summary(summary_path)
+        held = read_net_names(os.path.join(round_work, "held_in_violations.txt"))
+        listed_faults = read_net_names(os.path.join(round_work, "listed_in_violations.txt"))
+        found = read_net_names(os.path.join(round_work, "keepouts.txt"))
+        violations = figures["detailed_route_violations"]
+        with open(rounds_path, "a") as rounds_file:
+            rounds_file.write(f"{number} {'previous' if incremental else 'input'} {round_passes} {len(round_nets)} "
+                              f"{len(added)} {len(keepouts)} {violations} {len(held)} {len(found)} "
+                              f"{'PASS' if status == 0 else 'FAIL'}\n")
+        if status == 0 or not os.path.exists(output):
+            break
+        new_keepouts = [line for line in found if line not in keepouts]
+        if not held and not new_keepouts and set(listed_faults) >= set(round_nets):
+            report(f"round {number} failed with nothing new to route again or keep out")
+            break
+        added += [name for name in held if name not in added]
+        routed += [name for name in held if name not in routed]
+        keepouts += new_keepouts
+        if violations > INCREMENTAL_VIOLATIONS and not incremental:
+            round_nets = list(routed)
+        else:
+            round_nets = sorted(set(listed_faults) | set(held))
+            round_input = output
+    with open(os.path.join(work, "release_nets_rerouted.txt"), "w") as added_file:
+        added_file.write("".join(f"{name}\n" for name in added))
+    with open(os.path.join(work, "keepouts.txt"), "w") as keepouts_file:
+        keepouts_file.write("".join(f"{line}\n" for line in keepouts))
+    routed_path = os.path.join(work, "nets_routed.txt")
+    with open(routed_path, "w") as routed_file:
+        routed_file.write("".join(f"{name}\n" for name in routed))
+    report(f"{len(added)} release nets routed again, {len(keepouts)} keep-outs; rounds in {rounds_path}")
+    if status != 0:
+        return False
+
+    # Compare the last round's output with the step's input
+    shutil.copyfile(output, arguments.output)
+    figures = {"nets_listed": len(routed), "release_nets_rerouted": len(added), "rounds": number}
+    figures.update(check_output(block_signatures_of(arguments.input), arguments.output, set(routed)))
+    write_summary(figures, os.path.join(work, "route_nets.rpt"))
+    return not (figures["nets_without_full_route"] or figures["rule_spacing_faults"]
+                or figures["held_nets_changed"])
+
+
+# Key of a round: its command with this script's text and the content of its input files
+def round_key(command, paths):
+    digest = hashlib.sha256(" ".join(command[1:]).encode())
+    with open(__file__, "rb") as script:
+        digest.update(script.read())
+    for path in paths:
+        with open(path, "rb") as input_file:
+            for block in iter(lambda: input_file.read(1 << 24), b""):
+                digest.update(block)
+    return digest.hexdigest() + "\n"
+
+
+def block_signatures_of(path):
+    database = read_database(path)
+    signatures = block_signatures(database.getChip().getBlock())
+    odb.dbDatabase.destroy(database)
+    return signatures
+
+
+def read_summary(path):
+    if not os.path.exists(path):
+        raise RuntimeError(f"the round wrote no summary {path}")
+    figures = {}
+    with open(path) as summary_file:
+        for line in summary_file:
+            key, value = line.split()
+            figures[key] = int(value)
+    return figures
+
+
 def main():
     parser = argparse.ArgumentParser(prog="openroad -python -exit eco/route_nets.py")
     parser.add_argument("--input", required=True, help="database with the new cells placed and connected")
@@ -567,10 +791,22 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--work", help="folder for the DEF and the router's reports")
     parser.add_argument("--lef", action="append", help="LEF file in place of the kit's list (repeat)")
+    parser.add_argument("--keepouts", help="obstructions for the router, one 'LAYER x0 y0 x1 y1' (um) a line")
+    parser.add_argument("--passes", type=int, help="most detailed routing passes (default: the router's)")
+    parser.add_argument("--round-passes",
+                        help="route in rounds, with these most passes for each round (comma list)")
+    parser.add_argument("--reuse", action="store_true",
+                        help="reuse a round of an earlier run in the same work folder whose inputs are unchanged")
+    parser.add_argument("--openroad", help="openroad binary for the rounds (default: from PATH)")
     parser.add_argument("--compare-only", action="store_true",
                         help="compare an existing output with its input, without routing")
     arguments = parser.parse_args()
-    passed = compare(arguments) if arguments.compare_only else route(arguments)
+    if arguments.compare_only:
+        passed = compare(arguments)
+    elif arguments.round_passes:
+        passed = route_rounds(arguments)
+    else:
+        passed = route(arguments)
     report("PASS" if passed else "FAIL")
     sys.exit(0 if passed else 1)
 

@@ -64,14 +64,39 @@ cells. The plan's section on the ECO gives the method that came out of them.
    * - K9
      - 277731b, 8 threads
      - Routing step on K5 with K8's 58 release nets routed again too (897 nets)
-     - 1,064 violations after the first optimization pass, 21 after ten, and 2 from the twentieth
-       to at least the forty-fifth; still running when this record was written.
+     - 1,064 violations after the first optimization pass, 21 after ten, and 2 from the fourteenth
+       to at least the forty-fifth; stopped with the session that ran it.
    * - K10
      - 5cbc021, 4 threads
      - ``make mask-repair`` in a clean clone whose ``build/gms`` is X3's, from the patched sources
        through synthesis, the gate patch, insertion and repair
      - The same 607 new cells and 839 nets to route as K4 and K5, name for name, in 17.5 minutes
        after synthesis; the scan chain file differs from K4's in its title line only.
+   * - K11a
+     - d94b87a and the routing step's first rounds, 8 threads
+     - Routing in rounds from scratch, each round on K5 with the held nets of the round before
+       added: 12, 20, 20 and 20 passes
+     - Rounds 1 to 3: 62 violations with 29 release nets, 31 with 12 more, 2 with 1 more. Stopped in
+       its fourth round when the later rounds were made incremental.
+   * - K11b
+     - as K11a, 7 threads
+     - As K11a with 6, 20, 20 and 20 passes
+     - Round 1 is K8 (223 violations, 58 release nets) and round 2 is K9 (2 violations, 2 release
+       nets), pass for pass at 7 threads. Round 3 (899 nets) ended with one violation and no held
+       signal net in it: a 1 nm short on M3 between the new net ``net13077`` and the VDD pad of a
+       via stack from M2 to M5.
+   * - K12
+     - as K11a, 7 threads
+     - K11b's round 3 again with an obstruction on M3 over that short, grown by two tracks
+     - One violation again, now M3 spacing between ``eco_mask_net_324`` and a VSS via stack pad.
+       The pads are 0.2 um wide and lie off the M3 tracks, and the router does not clear a wire
+       beside them in 20 passes.
+   * - K12b, K12c
+     - as K11a, 7 threads
+     - ``eco_mask_net_324`` alone routed again on K12's output, first with the violation's box as
+       the obstruction, then with the whole via stack's box grown by two tracks
+     - K12b moved the fault to the stack's other edge. K12c cleared it, leaving one violation
+       against a held signal net, which the next round would route again. Each took 4 minutes.
 
 Routing
 -------
