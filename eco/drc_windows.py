@@ -411,24 +411,26 @@ def window_tile(path):
 
 
 # Read one draw's window clips
-def read_draw(name, folder, errors):
+def read_draw(name, folder, errors, preview=False):
     tiles = []
     report_path = os.path.join(folder, "report.json")
 
     # Check the run's drc verdict
-    try:
-        with open(report_path) as report_file:
-            run = json.load(report_file)
-    except (OSError, ValueError) as error:
-        errors.append(f"draw {name}: cannot read {report_path}: {error}")
-        return tiles
-    checks = run.get("checks", {})
-    if isinstance(checks, list):
-        checks = {check.get("name"): check for check in checks}
-    status = checks.get("drc", {}).get("status", "missing")
-    if status != "pass":
-        errors.append(f"draw {name}: the drc check of {report_path} is '{status}', not 'pass'")
-        return tiles
+    # A preview is a run still going, read only for the windows that it draws.
+    if not preview:
+        try:
+            with open(report_path) as report_file:
+                run = json.load(report_file)
+        except (OSError, ValueError) as error:
+            errors.append(f"draw {name}: cannot read {report_path}: {error}")
+            return tiles
+        checks = run.get("checks", {})
+        if isinstance(checks, list):
+            checks = {check.get("name"): check for check in checks}
+        status = checks.get("drc", {}).get("status", "missing")
+        if status != "pass":
+            errors.append(f"draw {name}: the drc check of {report_path} is '{status}', not 'pass'")
+            return tiles
 
     # Find the clips
     clip_folder = os.path.join(folder, "drc")
@@ -481,6 +483,8 @@ def main():
     parser.add_argument("--nets", action="append", default=[], help="rerouted nets, one name a line")
     parser.add_argument("--draw", action="append", default=[], metavar="NAME=FOLDER",
                         help="a sign-off output folder with window clips in drc/")
+    parser.add_argument("--preview", action="append", default=[], metavar="NAME=FOLDER",
+                        help="a sign-off run still going, read only for the ECO tiles that it would add")
     parser.add_argument("--out", required=True, help="the text report")
     parser.add_argument("--lef-dir", default=LEF_DIR, help="folder of the kit's LEF files")
     args = parser.parse_args()
@@ -501,7 +505,7 @@ def main():
     cell_names = sorted(set(plain_name(name) for name in cell_names))
     net_names = sorted(set(plain_name(name) for name in net_names))
     report(f"{len(cell_names)} added cells, {len(net_names)} rerouted nets listed")
-    if not args.draw:
+    if not args.draw and not args.preview:
         errors.append("no --draw given")
 
     # Find the ECO's tiles
@@ -536,6 +540,16 @@ def main():
             continue
         report(f"reading draw {name} from {folder}")
         draws[name] = (folder, read_draw(name, folder, errors))
+
+    # Read the previews
+    previews = {}
+    for entry in args.preview:
+        name, separator, folder = entry.partition("=")
+        if not separator or not name or not folder or name in draws or name in previews:
+            errors.append(f"--preview {entry} is not a new NAME=FOLDER")
+            continue
+        report(f"reading preview {name} from {folder}")
+        previews[name] = read_draw(name, folder, errors, preview=True)
 
     # Gather each tile's content
     content = {}
@@ -583,6 +597,12 @@ def main():
             lines.append(f"{number:<8} {label:10} {total:7} {100 * best_share:6.1f}% {100 * next_share:6.1f}%")
         drawn = sorted((tile for _, tile, _, _, _ in tiles if tile), key=lambda tile: (tile[1], tile[0]))
         lines.append(f"tiles ({len(drawn)}): {' '.join(tile_name(*tile) for tile in drawn)}")
+    for name, tiles in previews.items():
+        new_tiles = sorted({tile for _, tile, _, _, _ in tiles if tile and tile in content and tile not in checked_by},
+                           key=lambda tile: (tile[1], tile[0]))
+        lines.append("")
+        lines.append(f"Preview {name} adds {len(new_tiles)}: {' '.join(tile_name(*tile) for tile in new_tiles)}")
+        report(f"preview {name} adds {len(new_tiles)} tiles: {' '.join(tile_name(*tile) for tile in new_tiles)}")
     lines += ["", "Errors", ""]
     lines += errors if errors else ["none"]
     with open(args.out, "w") as out_file:

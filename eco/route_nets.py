@@ -34,6 +34,7 @@ SUPPLY_NETS = ("VDD", "VSS")
 BOX_LINE = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
 KEEPOUT_GROWTH = 0.072
 KEEPOUT_SEARCH = 0.1
+KEEPOUT_MOST = 1.0
 
 # Most violations of a round after which the next routes only the nets in them
 INCREMENTAL_VIOLATIONS = 10
@@ -420,14 +421,21 @@ def supply_keepouts(violations, listed, block):
         for name in supplies:
             for swire in block.findNet(name).getSWires():
                 for box in swire.getWires():
-                    if box.isVia() and box.xMin() <= x1 + reach and box.xMax() >= x0 - reach and \
-                            box.yMin() <= y1 + reach and box.yMax() >= y0 - reach:
+                    if box.isVia() and layer in via_layers(box) and box.xMin() <= x1 + reach and \
+                            box.xMax() >= x0 - reach and box.yMin() <= y1 + reach and box.yMax() >= y0 - reach:
                         boxes.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
         grow = KEEPOUT_GROWTH * units
         left, bottom = min(box[0] for box in boxes) - grow, min(box[1] for box in boxes) - grow
         right, top = max(box[2] for box in boxes) + grow, max(box[3] for box in boxes) + grow
+        if max(right - left, top - bottom) > KEEPOUT_MOST * units:
+            raise RuntimeError(f"keep-out on {layer} at {x0 / units} {y0 / units} spans over {KEEPOUT_MOST} um")
         keepouts.append(f"{layer} {left / units:.4f} {bottom / units:.4f} {right / units:.4f} {top / units:.4f}")
     return keepouts
+
+
+def via_layers(box):
+    via = box.getTechVia() or box.getBlockVia()
+    return (via.getBottomLayer().getName(), via.getTopLayer().getName())
 
 
 def add_keepouts(block, path):
@@ -811,4 +819,5 @@ def main():
     sys.exit(0 if passed else 1)
 
 
-main()
+if __name__ == "__main__":
+    main()
