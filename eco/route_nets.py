@@ -733,7 +733,7 @@ def route_rounds(arguments):
         if not held and not new_keepouts and set(listed_faults) >= set(round_nets):
             report(f"round {number} failed with nothing new to route again or keep out")
             break
-        added += [name for name in held if name not in added]
+        added += [name for name in held if name not in added and name not in base]
         routed += [name for name in held if name not in routed]
         keepouts += new_keepouts
         if violations > INCREMENTAL_VIOLATIONS and not incremental:

@@ -97,6 +97,29 @@ cells. The plan's section on the ECO gives the method that came out of them.
        the obstruction, then with the whole via stack's box grown by two tracks
      - K12b moved the fault to the stack's other edge. K12c cleared it, leaving one violation
        against a held signal net, which the next round would route again. Each took 4 minutes.
+   * - K13
+     - 0c11b09, 8 threads
+     - Rounds after the first made incremental: each routes only the nets in the last violations,
+       on the round before
+     - Round 1 as K11a. Round 2, its 27 new nets and 29 release nets alone, stood at 41 violations
+       from its thirteenth pass, against 31 for K11a's round 2, which routed all 868 again. Its
+       keep-outs were the violations' boxes. Stopped.
+   * - K15
+     - 0c11b09, 8 threads
+     - Routing step with keep-outs over the supply stacks by the faults
+     - Round 1 as K11a with five faults beside supply stacks, whose keep-outs took in the M1 rail
+       vias and spanned 118 um each. Stopped before its second round could route with them.
+   * - K16
+     - a2a4414, 8 threads
+     - Routing step as committed: rounds from the input while more than ten violations remain,
+       then on the round before; keep-outs over the stacks' vias on the fault's layer. Round 1 is
+       K15's, reused with its keep-outs computed again by the committed code.
+     - Round 2 (868 nets, 5 keep-outs): 9 violations with 8 held nets. Round 3 (15 nets on round
+       2): 7, all M2 shorts and end-of-line faults between new and release nets at the key gates
+       by ``u_merge_sched``, around (54 to 65 um, 18 to 24 um). Round 4 (6 nets): 1 violation.
+       Round 5 (2 nets): none. 877 nets routed, 38 of them release nets routed again, and none of
+       the 61,641 other nets changed, in 94 minutes after the reused round. The round list named
+       three new nets among the release nets, a fault of its count fixed after K16.
 
 Routing
 -------
@@ -107,11 +130,16 @@ violations after ten passes at those pins. From K4 every new cell takes a site o
 its pins keeps two M2 tracks free of the release's wires. K6's violations fell faster (336 after
 ten passes) but stopped at 16 to 17, and K8 shows what they are: end-of-line keep-out and spacing
 to held wire ends, and shorts at pins, on M2 to M4, against wires that the router may not move.
-The router treats every held wire as fixed, so where a new wire can only reach a pin past a held
-wire's end, no pass can clear it. Two ways remain: to route again the few release nets in the last
-violations (K9 routes the 58 of K8 again, which breaks the plan's aim that no other net changes,
-counts them as rerouted, and still leaves 2), or to keep the pins of new cells clear of held wire
-ends too, on M3 and M4 as well as M2.
+The router treats every held wire as fixed, so no pass can clear a violation against one.
+
+The routing step therefore routes in rounds and routes again the release nets in a round's
+violations (K11a, K11b). Two faults were left that involve no held signal net: a new wire beside a
+supply via stack on M3 (K11b, K12). The stacks' pads are 0.2 um wide and lie off the M3 tracks,
+and the router kept a wire on the pad's edge track through 20 passes; an obstruction over the
+whole stack, grown by two tracks, cleared it (K12c). Rounds that route only the nets in the last
+violations are quick but leave the nets little room when many remain (K13), so the step routes
+everything again while more than ten violations remain. K16 closed in five rounds with 38 release
+nets routed again, which the plan counts as rerouted nets.
 
 .. image:: mask/k5_layout.png
    :width: 480
