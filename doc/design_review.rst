@@ -329,9 +329,10 @@ them its specification change, the new cells' places, clocks, scan, routing and 
      - The limit on rerouted nets left out the scan enable and address taps.
      - low
      - The changed release nets are counted exactly by the insertion (232 in run K4, 733 nets in
-       all with the new ones), and the limit of 1,000 covers 706 new nets and 232 release nets
-       with 62 to spare.
-     - ``gms_mask`` sign-off (goals)
+       all with the new ones), and the routing step lists the release nets that it routes again
+       (38 in run K16). Sign-off's ``nets_rerouted`` counts the release nets whose wires changed,
+       270 of the limit's 1,000 by these runs.
+     - Run K16 (routing step's list), ``gms_mask`` sign-off (goals)
    * - M7
      - The new cells could push the SLVT share over its limit.
      - low
@@ -377,11 +378,13 @@ them its specification change, the new cells' places, clocks, scan, routing and 
    * - M14
      - Routing the changed nets could move other nets' wires.
      - 
-     - Survives. The routing step compares every other net's wires with the input and stops on a
-       difference.
-     - Run K6 (routing step's comparison), ``gms_mask`` sign-off (frozen)
+     - Survives, with a change. The routing step compares every net that it did not route with
+       the input and stops on a difference. A release net in the router's violations is routed
+       again in the next round and counted as rerouted (plan, Sector mask ECO, Routing).
+     - Runs K6 and K16 (routing step's comparison), ``gms_mask`` sign-off (frozen, goals)
    * - M15
      - The filler names must stay stable where a gap is unchanged.
      - 
-     - Survives. Filler names follow the row and the site, and only ``FILLER_*`` is excepted.
+     - Survives. Filler names follow the row and the site, and sign-off's frozen placement leaves
+       filler out, so no exception is needed for it (run W13).
      - ``gms_mask`` sign-off (frozen placement)

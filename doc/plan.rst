@@ -535,10 +535,11 @@ Starting point
 The ECO starts from release 1.2's final database, after fill (``build/gms/6_final.odb``). This is
 the database that release 1.2 signed off and handed over, and sign-off's ``[frozen]`` table
 compares the ECO's layout with it cell by cell and wire by wire. Started before fill, the ECO's
-layout would count each of the 263,039 filler cells as added. The ECO removes the filler first,
+layout would have 263,039 more filler cells than release 1.2's. The ECO removes the filler first,
 and the finishing step fills every gap again. A filler cell keeps its name where its gap is
 unchanged, since the names follow the row and the site, so only the filler at the new cells' sites
-is removed for good.
+is removed for good. Sign-off's frozen placement leaves filler out: run W13 found no filler cell
+among its changes, so the ``[frozen]`` table excepts only the new registers.
 
 Two netlists
 ~~~~~~~~~~~~

@@ -108,12 +108,14 @@ MASK_ROUTE_PASSES := 12,20,20,20,20,20
 
 mask-route: $(MASK)/5_eco.odb
 
-$(MASK)/5_eco.odb: $(MASK)/7_2_repair.odb $(call stamp,mask_route,eco/route_nets.py)
+$(MASK)/5_eco.odb: $(MASK)/7_2_repair.odb $(call stamp,mask_route,eco/route_nets.py eco/cell_overlap.py)
 	mkdir -p $(MASK)/logs $(MASK)/route
 	set -o pipefail; log=$(MASK)/logs/7_3_route-$$(date +%Y%m%d-%H%M%S).log; ln -sf $$(basename $$log) $(MASK)/logs/7_3_route.log; \
 		FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -python -exit -threads $(MASK_ROUTE_THREADS) eco/route_nets.py \
 		--input $(MASK)/7_2_repair.odb --nets $(MASK)/route_nets.txt --output $@ --threads $(MASK_ROUTE_THREADS) \
 		--round-passes $(MASK_ROUTE_PASSES) --reuse --openroad $(OPENROAD) --work $(MASK)/route 2>&1 | tee $$log || { rm -f $@; exit 1; }
+	set -o pipefail; $(OPENROAD) -python -exit -threads 1 eco/cell_overlap.py --db $@ --cells $(MASK)/eco_cells.txt 2>&1 \
+		| tee $(MASK)/logs/7_3_cell_overlap.log || { rm -f $@; exit 1; }
 
 # Fill, netlist, constraints and parasitics, by release 1.2's finishing stage
 mask-finish: $(MASK)/6_final.odb

@@ -158,6 +158,62 @@ proc pins_clear {master orient x y} {
     return 1
 }
 
+# Check that no held M2 wire crosses the master's own M2
+# Pins and obstructions of some masters (the scan flops among them) lie on M2 across most of
+# the cell, and the router holds release wires as fixed, so a wire over them is a short that
+# only LVS finds. Every M2 track within spacing of such a shape must be free over its width.
+proc m2_shapes {master orient} {
+    global m2_shape_cache
+    set key "[$master getName] $orient"
+    if {[info exists m2_shape_cache($key)]} {
+        return $m2_shape_cache($key)
+    }
+    set height [$master getHeight]
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            lappend boxes {*}[$mpin getGeometry]
+        }
+    }
+    set shapes {}
+    foreach box $boxes {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M2"} {
+            continue
+        }
+        if {$orient eq "MX"} {
+            lappend shapes [list [$box xMin] [$box xMax] [expr {$height - [$box yMax]}] [expr {$height - [$box yMin]}]]
+        } else {
+            lappend shapes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+    }
+    set m2_shape_cache($key) $shapes
+    return $shapes
+}
+
+proc m2_range_free {low high y} {
+    global m2_taken
+    if {![dict exists $m2_taken $y]} {
+        return 1
+    }
+    lassign [dict get $m2_taken $y] lows highs
+    set index [lsearch -sorted -integer -bisect $lows $high]
+    return [expr {$index < 0 || [lindex $highs $index] < $low}]
+}
+
+proc m2_clear {master orient x y} {
+    global track_offsets
+    foreach shape [m2_shapes $master $orient] {
+        lassign $shape low high bottom top
+        foreach offset $track_offsets {
+            if {$offset > $bottom - 27 && $offset < $top + 27 &&
+                ![m2_range_free [expr {$x + $low}] [expr {$x + $high}] [expr {$y + $offset}]]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 # Find the free site nearest a point within a reach, with free pin access
 # With a group of points, the site must also keep the group within 10 um.
 proc find_site {inst cx cy reach {group {}}} {
@@ -204,7 +260,7 @@ proc find_site {inst cx cy reach {group {}}} {
     }
     foreach candidate [lsort -integer -index 0 $candidates] {
         lassign $candidate cost index x y orient
-        if {[pins_clear $master $orient $x $y]} {
+        if {[pins_clear $master $orient $x $y] && [m2_clear $master $orient $x $y]} {
             return $candidate
         }
     }

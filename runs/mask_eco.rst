@@ -120,6 +120,18 @@ cells. The plan's section on the ECO gives the method that came out of them.
        Round 5 (2 nets): none. 877 nets routed, 38 of them release nets routed again, and none of
        the 61,641 other nets changed, in 94 minutes after the reused round. The round list named
        three new nets among the release nets, a fault of its count fixed after K16.
+   * - K16 finish, W13
+     - dcf4fb4, 8 threads
+     - Release 1.2's finishing stage on K16, GDS and views, then ``signoff run
+       signoff/gms_mask.toml`` (W13) and ``make checks checks-bad`` on the ECO's database
+     - Setup +4.69 ps and hold +0.67 ps in the finishing stage's report. W13 failed three checks
+       (below). Scan shift passed on all 16 chains, core skew 58.6 ps at SS and 39.7 ps at FF,
+       SLVT share 19.53%, rule report clean, shift crossing met. ``runs/mask/k16_layout.png``.
+   * - K17
+     - dcf4fb4 and the M2 check of new sites, 8 threads
+     - Insertion again, with every M2 shape of a new cell clear of release wires
+     - 499 cells, 726 changed nets (501 new, 225 release). ``eco/cell_overlap.py`` finds no wire
+       over a new cell's metal, where it finds 234 on K16's final database.
 
 Routing
 -------
@@ -140,6 +152,40 @@ whole stack, grown by two tracks, cleared it (K12c). Rounds that route only the 
 violations are quick but leave the nets little room when many remain (K13), so the step routes
 everything again while more than ten violations remain. K16 closed in five rounds with 38 release
 nets routed again, which the plan counts as rerouted nets.
+
+W13's faults
+------------
+
+``lvs`` found 60 shorts, each between release nets and the inside or a pin of a new scan
+register::
+
+   fail shorts: 60 shorts: ... the inside of u_config/pending_mask_barrel[6]$_SDFFE_PP0P_ to
+   u_merge_sched/g_unit[0].u_merge/net3632, ... core_write_data[13] to the inside of
+   u_config/pending_mask_barrel[0]$_SDFFE_PP0P_ ...
+
+The scan register (``SDFHx1_ASAP7_75t_L``) has M2 pins and M2 obstructions across most of its
+width, and the sites were chosen with the M2 tracks free only at the pins' x. The routing step
+holds release wires as fixed, so a release M2 wire over a new register stayed there, and the
+router's own report does not cover two fixed shapes. From K17 every M2 shape of a new cell, pins
+and obstructions, must be clear of release wires, and ``eco/cell_overlap.py`` checks the routed
+database for any wire over a new cell's metal of another net (234 shapes on K16's database).
+
+``drc`` found 53 corner-to-corner faults in its 41 windows (``M2.S.6`` 11, ``M3.S.6`` 42),
+which no stock block has. Each is between a new wire and a held one, at a line end on the
+adjacent track, 0 to 3 nm staggered from the held wire's end::
+
+   fail rule/M3.S.6: 42 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (60.58, 14.25) ...
+   eco_mask_net_662 M3 x 60.588 to 60.606 ends at y 14.248
+   u_merge_sched/g_unit[0].u_merge/_08360_ M3 x 60.552 to 60.570 starts at y 14.251
+
+The router keeps the layers' corner spacing between its own wires but not against held special
+wiring, which is how the step holds the release's nets. This fault is open: the routing step
+must check corner spacing to held wires itself and route the nets in such faults again with a
+keep-out, as it does by the supply stacks.
+
+``frozen`` failed only because ``FILLER_*`` in ``[frozen]`` matched no change: sign-off's frozen
+placement leaves filler out, and the exception is gone. The other 17 checks that W13 had
+finished when this was written passed.
 
 .. image:: mask/k5_layout.png
    :width: 480

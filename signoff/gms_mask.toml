@@ -9,14 +9,13 @@ synth = "build/mask/synth/1_synth.v"
 odb = "build/mask/6_final.odb"
 gds = "build/mask/6_final.gds"
 
-# The ECO adds cells and wires and moves nothing. Release 1.2's filler is taken out and the gaps are
-# filled again, so a filler cell at a new cell's site is gone. The clock tree gains the new registers
-# as sinks of its leaf buffers, and its cells and their places stay.
+# The ECO adds cells and wires and moves nothing. The clock tree gains the new registers as sinks
+# of its leaf buffers, and its cells and their places stay.
 [frozen]
 start = "build/gms/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_config/pending_mask_*", "u_config/active_mask_*"]
-reason = "filler is refilled around the new cells, and the new mask registers are new sinks of existing leaf buffers"
+except = ["u_config/pending_mask_*", "u_config/active_mask_*"]
+reason = "the new mask registers are new sinks of existing leaf buffers"
 
 # The ECO's own targets, from the synthesized size of the patch (plan, Sector mask ECO)
 [[goal]]
