@@ -1,6 +1,7 @@
 # ECO routing of listed nets
 
 import argparse
+import collections
 import hashlib
 import os
 import re
@@ -35,6 +36,11 @@ BOX_LINE = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)
 KEEPOUT_GROWTH = 0.072
 KEEPOUT_SEARCH = 0.1
 KEEPOUT_MOST = 1.0
+
+# Corner-to-corner rules of the kit's DRC deck on M2 and M3 (nm), and the search around a shape
+CORNER_SPACING = {"M2": 20, "M3": 20}
+CORNER_REACH = 20
+CORNER_BUCKET = 1000
 
 # Most violations of a round after which the next routes only the nets in them
 INCREMENTAL_VIOLATIONS = 10
@@ -456,6 +462,47 @@ def add_keepouts(block, path):
 # Compare an output with its input
 # Every net but the listed ones must keep its wire and special wire exactly, and every listed
 # net must have a wire that joins all of its pins.
+# Find corner-to-corner faults between listed and held wires
+# The router keeps M2 and M3 corner spacing between the wires that it routes, but not against
+# held special wiring. Two shapes of different nets on one layer whose projections do not
+# overlap on either axis are a fault when their nearest corners lie closer than the rule.
+def corner_faults(block, listed):
+    buckets = collections.defaultdict(list)
+    listed_shapes = []
+    for net in block.getNets():
+        if not net.getWire():
+            continue
+        name = net.getName()
+        for group in wire_shapes(net.getWire()):
+            for shape in group:
+                if shape[0] not in CORNER_SPACING:
+                    continue
+                if name in listed:
+                    listed_shapes.append((name, shape))
+                else:
+                    for key in shape_buckets(shape):
+                        buckets[key].append((name, shape))
+    faults = set()
+    for name, (layer, x0, y0, x1, y1) in listed_shapes:
+        rule = CORNER_SPACING[layer]
+        for key in shape_buckets((layer, x0, y0, x1, y1)):
+            for other, (other_layer, a0, b0, a1, b1) in buckets.get(key, ()):
+                if other_layer != layer or other == name:
+                    continue
+                gap_x = max(a0 - x1, x0 - a1)
+                gap_y = max(b0 - y1, y0 - b1)
+                if gap_x >= 0 and gap_y >= 0 and gap_x * gap_x + gap_y * gap_y < rule * rule:
+                    faults.add((layer, name, other, min(x1, a1), min(y1, b1), max(x0, a0), max(y0, b0)))
+    return sorted(faults)
+
+
+def shape_buckets(shape):
+    _, x0, y0, x1, y1 = shape
+    return [(column, row)
+            for column in range((x0 - CORNER_REACH) // CORNER_BUCKET, (x1 + CORNER_REACH) // CORNER_BUCKET + 1)
+            for row in range((y0 - CORNER_REACH) // CORNER_BUCKET, (y1 + CORNER_REACH) // CORNER_BUCKET + 1)]
+
+
 def check_output(reference, output_path, listed):
     report(f"reading {output_path} for the comparison")
     database = read_database(output_path)
@@ -472,14 +519,18 @@ def check_output(reference, output_path, listed):
             unrouted.append(name)
             report(f"listed net without a full route: {name}")
     spacing_faults = rule_spacing_faults(block, listed)
+    corners = corner_faults(block, listed)
+    for layer, name, other, *box in corners[:20]:
+        report(f"corner spacing on {layer}: {name} and {other} at {box[0] / 1000:.3f} {box[1] / 1000:.3f}")
     odb.dbDatabase.destroy(database)
     return {
         "nets_routed": len(listed) - len(unrouted),
         "nets_without_full_route": len(unrouted),
         "rule_spacing_faults": spacing_faults,
+        "corner_spacing_faults": len(corners),
         "held_nets": len(set(signatures) - listed),
         "held_nets_changed": len(changed),
-    }
+    }, corners
 
 
 def write_summary(figures, summary_path):
@@ -572,19 +623,6 @@ def route(arguments):
     found, blocking = read_violations(drc_path, listed_set)
     violations = len(found)
     report(f"detailed route done, {violations} violations")
-    # Held signal nets in the violations may be routed again in the next round; supply nets never
-    held_signal = []
-    for name in blocking:
-        net = routing_block.findNet(name)
-        supply = net is None or net.getSigType() in ("POWER", "GROUND") or name in SUPPLY_NETS
-        report(f"held {'supply' if supply else 'signal'} net in a violation: {name}")
-        if not supply:
-            held_signal.append(name)
-    with open(os.path.join(work, "held_in_violations.txt"), "w") as held_file:
-        held_file.write("".join(f"{name}\n" for name in held_signal))
-    with open(os.path.join(work, "listed_in_violations.txt"), "w") as listed_file:
-        listed_file.write("".join(f"{name}\n" for name in sorted(
-            {name for violation in found for name in violation["nets"] if name in listed_set})))
     keepouts = supply_keepouts(found, listed_set, routing_block)
     for line in keepouts:
         report(f"keep-out for the next round: {line}")
@@ -625,7 +663,24 @@ def route(arguments):
 
     # Compare the output with the input
     figures = {"nets_listed": len(listed)}
-    figures.update(check_output(reference, arguments.output, listed_set))
+    checked, corners = check_output(reference, arguments.output, listed_set)
+    figures.update(checked)
+
+    # List the nets in faults for the next round
+    # Held signal nets in router violations or corner faults may be routed again; supply nets never.
+    held_signal = []
+    for name in sorted(set(blocking) | {corner[2] for corner in corners}):
+        net = routing_block.findNet(name)
+        supply = net is None or net.getSigType() in ("POWER", "GROUND") or name in SUPPLY_NETS
+        report(f"held {'supply' if supply else 'signal'} net in a violation: {name}")
+        if not supply:
+            held_signal.append(name)
+    with open(os.path.join(work, "held_in_violations.txt"), "w") as held_file:
+        held_file.write("".join(f"{name}\n" for name in held_signal))
+    with open(os.path.join(work, "listed_in_violations.txt"), "w") as listed_file:
+        listed_file.write("".join(f"{name}\n" for name in sorted(
+            {name for violation in found for name in violation["nets"] if name in listed_set} |
+            {corner[1] for corner in corners})))
     figures.update({
         "detailed_route_violations": violations,
         "held_nets_in_violations": len(blocking),
@@ -637,7 +692,7 @@ def route(arguments):
     })
     write_summary(figures, os.path.join(work, "route_nets.rpt"))
     return not (figures["nets_without_full_route"] or violations or figures["rule_spacing_faults"]
-                or copy_faults or figures["held_nets_changed"])
+                or corners or copy_faults or figures["held_nets_changed"])
 
 
 def compare(arguments):
@@ -647,10 +702,11 @@ def compare(arguments):
     reference = block_signatures(database.getChip().getBlock())
     odb.dbDatabase.destroy(database)
     figures = {"nets_listed": len(listed)}
-    figures.update(check_output(reference, arguments.output, listed))
+    checked, corners = check_output(reference, arguments.output, listed)
+    figures.update(checked)
     write_summary(figures, None)
     return not (figures["nets_without_full_route"] or figures["rule_spacing_faults"]
-                or figures["held_nets_changed"])
+                or corners or figures["held_nets_changed"])
 
 
 # Route in rounds
@@ -722,7 +778,7 @@ def route_rounds(arguments):
         held = read_net_names(os.path.join(round_work, "held_in_violations.txt"))
         listed_faults = read_net_names(os.path.join(round_work, "listed_in_violations.txt"))
         found = read_net_names(os.path.join(round_work, "keepouts.txt"))
-        violations = figures["detailed_route_violations"]
+        violations = figures["detailed_route_violations"] + figures["corner_spacing_faults"]
         with open(rounds_path, "a") as rounds_file:
             rounds_file.write(f"{number} {'previous' if incremental else 'input'} {round_passes} {len(round_nets)} "
                               f"{len(added)} {len(keepouts)} {violations} {len(held)} {len(found)} "
@@ -755,10 +811,11 @@ def route_rounds(arguments):
     # Compare the last round's output with the step's input
     shutil.copyfile(output, arguments.output)
     figures = {"nets_listed": len(routed), "release_nets_rerouted": len(added), "rounds": number}
-    figures.update(check_output(block_signatures_of(arguments.input), arguments.output, set(routed)))
+    checked, corners = check_output(block_signatures_of(arguments.input), arguments.output, set(routed))
+    figures.update(checked)
     write_summary(figures, os.path.join(work, "route_nets.rpt"))
     return not (figures["nets_without_full_route"] or figures["rule_spacing_faults"]
-                or figures["held_nets_changed"])
+                or corners or figures["held_nets_changed"])
 
 
 # Key of a round: its command with this script's text and the content of its input files
