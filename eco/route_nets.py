@@ -465,9 +465,13 @@ def add_keepouts(block, path):
 # Find corner-to-corner faults between listed and held wires
 # The router keeps M2 and M3 corner spacing between the wires that it routes, but not against
 # held special wiring. Two shapes of different nets on one layer whose projections do not
-# overlap on either axis are a fault when their nearest corners lie closer than the rule.
+# overlap on either axis are a fault when their nearest corners lie closer than the rule. As in
+# the kit's deck, a corner that touches a side-by-side run of any two shapes within the rule is
+# left to the parallel spacing rules. Shapes are not merged, so a fault may be named once for
+# each piece of a wire's end.
 def corner_faults(block, listed):
-    buckets = collections.defaultdict(list)
+    held_buckets = collections.defaultdict(list)
+    all_buckets = collections.defaultdict(list)
     listed_shapes = []
     for net in block.getNets():
         if not net.getWire():
@@ -477,23 +481,49 @@ def corner_faults(block, listed):
             for shape in group:
                 if shape[0] not in CORNER_SPACING:
                     continue
+                keys = shape_buckets(shape)
                 if name in listed:
                     listed_shapes.append((name, shape))
                 else:
-                    for key in shape_buckets(shape):
-                        buckets[key].append((name, shape))
+                    for key in keys:
+                        held_buckets[key].append((name, shape))
+                for key in keys:
+                    all_buckets[key].append(shape)
     faults = set()
     for name, (layer, x0, y0, x1, y1) in listed_shapes:
         rule = CORNER_SPACING[layer]
         for key in shape_buckets((layer, x0, y0, x1, y1)):
-            for other, (other_layer, a0, b0, a1, b1) in buckets.get(key, ()):
+            for other, (other_layer, a0, b0, a1, b1) in held_buckets.get(key, ()):
                 if other_layer != layer or other == name:
                     continue
                 gap_x = max(a0 - x1, x0 - a1)
                 gap_y = max(b0 - y1, y0 - b1)
-                if gap_x >= 0 and gap_y >= 0 and gap_x * gap_x + gap_y * gap_y < rule * rule:
-                    faults.add((layer, name, other, min(x1, a1), min(y1, b1), max(x0, a0), max(y0, b0)))
+                if gap_x < 0 or gap_y < 0 or gap_x * gap_x + gap_y * gap_y >= rule * rule:
+                    continue
+                box = (min(x1, a1), min(y1, b1), max(x0, a0), max(y0, b0))
+                nearby = {shape for bucket in shape_buckets((layer, *box)) for shape in all_buckets.get(bucket, ())
+                          if shape[0] == layer and shape[1] <= box[2] + rule and box[0] <= shape[3] + rule
+                          and shape[2] <= box[3] + rule and box[1] <= shape[4] + rule}
+                if not side_by_side(sorted(nearby), box, rule):
+                    faults.add((layer, name, other, *box))
     return sorted(faults)
+
+
+# Find a side-by-side run of two shapes within the rule that touches a box
+def side_by_side(shapes, box, rule):
+    for index, (_, x0, y0, x1, y1) in enumerate(shapes):
+        for _, a0, b0, a1, b1 in shapes[index + 1:]:
+            gap_x = max(a0 - x1, x0 - a1)
+            gap_y = max(b0 - y1, y0 - b1)
+            if min(x1, a1) - max(x0, a0) > 0 and 0 < gap_y < rule:
+                run = (max(x0, a0), min(y1, b1), min(x1, a1), max(y0, b0))
+            elif min(y1, b1) - max(y0, b0) > 0 and 0 < gap_x < rule:
+                run = (min(x1, a1), max(y0, b0), max(x0, a0), min(y1, b1))
+            else:
+                continue
+            if run[0] <= box[2] and box[0] <= run[2] and run[1] <= box[3] and box[1] <= run[3]:
+                return True
+    return False
 
 
 def shape_buckets(shape):
