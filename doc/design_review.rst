@@ -272,8 +272,9 @@ Review of the sector mask ECO
 
 The plan's section on the sector mask ECO was reviewed against the requirements and that section
 alone, in the same way, after a first trial of the insertion on release 1.2's database (run K1).
-The first eight rows are the faults reported, the rest the cases that the plan survived, among
-them its specification change, the new cells' places, clocks, scan, routing and counts.
+The first eight rows are the faults reported, M9 to M15 the cases that the plan survived, among
+them its specification change, the new cells' places, clocks, scan, routing and counts. M16 and
+M17 are faults that the review missed and sign-off run W13 found on the first finished ECO.
 
 .. list-table::
    :header-rows: 1
@@ -388,3 +389,22 @@ them its specification change, the new cells' places, clocks, scan, routing and 
      - Survives. Filler names follow the row and the site, and sign-off's frozen placement leaves
        filler out, so no exception is needed for it (run W13).
      - ``gms_mask`` sign-off (frozen placement)
+   * - M16
+     - A release M2 wire over a new cell's M2 pins or obstructions is a short that the router does
+       not report, since it holds both as fixed. Found by sign-off run W13 (60 LVS shorts), not by
+       the review.
+     - high
+     - A new cell's site needs every M2 shape of its master clear of release wires, with spacing,
+       end-of-line keep-out and corner spacing. ``eco/cell_overlap.py`` checks the routed
+       database.
+     - Runs K17 and K18 (insertion), ``eco/cell_overlap.py`` (234 shapes on K16),
+       ``gms_mask`` sign-off (lvs, routing)
+   * - M17
+     - The router keeps corner spacing only among the wires that it routes, not against held
+       wires. Found by sign-off run W13 (248 corner faults in its routing check), not by the
+       review.
+     - high
+     - The routing step checks corner spacing to held wires on M2 and M3 after each round and
+       routes the new net of each fault again around a keep-out at the fault.
+     - The routing step's corner check (235 of W13's 248 found on K16), ``gms_mask`` sign-off
+       (routing, drc)

@@ -607,7 +607,12 @@ of five or more signal pins also needs a free site on each side for its own padd
 keeps one empty site on each side. A site is taken only where each signal pin of the cell keeps two
 M2 tracks free of the release's wires at its x (``eco/m2_map.py`` reads them from the release's
 DEF), because the router computes pin access without looking at wires and left pins under held
-wires shorted (run K3, whose cells the detailed placer had put down). The pending masks go beside
+wires shorted (run K3, whose cells the detailed placer had put down). Every M2 shape of the
+cell, pins and obstructions, must also be clear of the release's wires by the spacing and the
+end-of-line keep-out (25 nm) along its track, and no release wire may end on a neighbouring track
+within the corner spacing (20 nm) of the shape's ends. The scan register has M2 pins and
+obstructions across most of its width, and a release wire left over them is a short that only
+LVS finds (run W13). The pending masks go beside
 the configuration registers that their read-back and write share, and the active masks beside the
 input stage's sector register, which selects them for the rank stage's quality cut. The new logic
 goes to the site nearest the mean of what it joins, and a cell that drives a register's D pin
@@ -668,6 +673,16 @@ violations, on the round before. The supply nets and the trunk are never routed 
 without violations ends the step, after which every net that no round routed is compared with the
 ECO's database. The step writes the release nets that it routed again and a line for each round,
 and the sign-off's ``nets_rerouted`` counts them with the changed release nets.
+
+The router keeps the corner spacing of M2 and M3 (20 nm) among the wires that it routes, but not
+against held special wiring (run W13). After each round the step therefore compares every routed
+shape with the held wires on M2 and M3 itself and counts a corner closer than the rule as a
+violation. The new net is routed again in the next round with an obstruction over the fault's
+box, grown by the rule, and the held net keeps its wires, so that corner faults add no rerouted
+release net. As in the kit's deck, a corner that touches a side-by-side run within the rule is
+left to the parallel spacing rules. A routed
+database of the step is then checked for any wire over a new cell's metal of another net
+(``eco/cell_overlap.py``).
 
 Finishing
 ~~~~~~~~~

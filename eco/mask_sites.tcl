@@ -200,14 +200,40 @@ proc m2_range_free {low high y} {
     return [expr {$index < 0 || [lindex $highs $index] < $low}]
 }
 
+# Check that no wire on a neighbouring track ends diagonally near a shape's end
+# The map's intervals reach 18 nm past a wire's metal, so a wire end within the corner spacing of
+# the shape's end leaves an interval boundary just inside the shape's span.
+proc m2_no_corner {low high y} {
+    global m2_taken
+    if {![dict exists $m2_taken $y]} {
+        return 1
+    }
+    lassign [dict get $m2_taken $y] lows highs
+    set index [lsearch -sorted -integer -bisect $highs [expr {$low + 20}]]
+    if {$index >= 0 && [lindex $highs $index] >= $low} {
+        return 0
+    }
+    set index [lsearch -sorted -integer -bisect $lows $high]
+    return [expr {$index < 0 || [lindex $lows $index] < $high - 20}]
+}
+
 proc m2_clear {master orient x y} {
     global track_offsets
     foreach shape [m2_shapes $master $orient] {
         lassign $shape low high bottom top
         foreach offset $track_offsets {
-            if {$offset > $bottom - 27 && $offset < $top + 27 &&
-                ![m2_range_free [expr {$x + $low}] [expr {$x + $high}] [expr {$y + $offset}]]} {
-                return 0
+            set left [expr {$x + $low}]
+            set right [expr {$x + $high}]
+            set track [expr {$y + $offset}]
+            if {$offset > $bottom - 27 && $offset < $top + 27} {
+                # Keep the end-of-line keep-out of 25 nm as well as the spacing
+                if {![m2_range_free [expr {$left - 10}] [expr {$right + 10}] $track]} {
+                    return 0
+                }
+            } elseif {$offset > $bottom - 63 && $offset < $top + 63} {
+                if {![m2_no_corner $left $right $track]} {
+                    return 0
+                }
             }
         }
     }

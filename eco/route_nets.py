@@ -526,6 +526,13 @@ def side_by_side(shapes, box, rule):
     return False
 
 
+def corner_keepout(corner):
+    layer, _, _, x0, y0, x1, y1 = corner
+    grow = CORNER_SPACING[layer]
+    return (f"{layer} {(min(x0, x1) - grow) / 1000:.4f} {(min(y0, y1) - grow) / 1000:.4f} "
+            f"{(max(x0, x1) + grow) / 1000:.4f} {(max(y0, y1) + grow) / 1000:.4f}")
+
+
 def shape_buckets(shape):
     _, x0, y0, x1, y1 = shape
     return [(column, row)
@@ -697,9 +704,11 @@ def route(arguments):
     figures.update(checked)
 
     # List the nets in faults for the next round
-    # Held signal nets in router violations or corner faults may be routed again; supply nets never.
+    # Held signal nets in router violations may be routed again; supply nets never. A corner fault
+    # gets a keep-out over its box, grown by the rule, so that the new wire ends elsewhere and the
+    # held net keeps its wires.
     held_signal = []
-    for name in sorted(set(blocking) | {corner[2] for corner in corners}):
+    for name in sorted(blocking):
         net = routing_block.findNet(name)
         supply = net is None or net.getSigType() in ("POWER", "GROUND") or name in SUPPLY_NETS
         report(f"held {'supply' if supply else 'signal'} net in a violation: {name}")
@@ -711,6 +720,9 @@ def route(arguments):
         listed_file.write("".join(f"{name}\n" for name in sorted(
             {name for violation in found for name in violation["nets"] if name in listed_set} |
             {corner[1] for corner in corners})))
+    corner_keepouts = sorted({corner_keepout(corner) for corner in corners})
+    with open(os.path.join(work, "keepouts.txt"), "a") as keepout_file:
+        keepout_file.write("".join(f"{line}\n" for line in corner_keepouts))
     figures.update({
         "detailed_route_violations": violations,
         "held_nets_in_violations": len(blocking),

@@ -183,9 +183,26 @@ wiring, which is how the step holds the release's nets. This fault is open: the 
 must check corner spacing to held wires itself and route the nets in such faults again with a
 keep-out, as it does by the supply stacks.
 
+Sign-off's ``routing`` check, which the pending row held open, reports the same kinds over the
+whole die: 248 corner-spacing faults (59 on M2, 186 on M3, one each on M4 to M6), 120 M2 shorts
+(77 against a new cell's metal, the rest between a release net and the net of a new cell's M2
+pin), 18 end-of-line keep-out, 3 end-of-line spacing and 2 spacing faults on M2.
+
 ``frozen`` failed only because ``FILLER_*`` in ``[frozen]`` matched no change: sign-off's frozen
-placement leaves filler out, and the exception is gone. The other 17 checks that W13 had
-finished when this was written passed.
+placement leaves filler out, and the exception is gone. ``record`` failed because
+``runs/signoff.csv`` has no row for ``gms_mask`` yet. W13 ended::
+
+   SIGNOFF FAIL gms_mask (not signed off): 25 passed; failed: frozen, drc, lvs, record; open: routing;
+   not applicable: antenna, rebuilt, levels, faults
+
+Its passing checks give the ECO's first figures on K16: setup +4.69 ps and hold +0.67 ps,
+29.389 mW, cells added 607, moved 0, nets rerouted within the goal, bench latency 44 cycles and
+25 cycles a crossing on the patched RTL, mutants and coverage passed.
+
+The routing step's corner check (``eco/route_nets.py``) was calibrated on K16's routed database
+against W13's routing check: it finds 235 of the 248 corner faults and names 281 places, of which
+6 have no finding in W13. The 13 that it misses lie between two nets that different rounds routed,
+which the check sees in the round that holds one of them, or against a new cell's M2 shape.
 
 .. image:: mask/k5_layout.png
    :width: 480
