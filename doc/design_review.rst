@@ -331,8 +331,8 @@ M17 are faults that the review missed and sign-off run W13 found on the first fi
      - low
      - The changed release nets are counted exactly by the insertion (232 in run K4, 733 nets in
        all with the new ones), and the routing step lists the release nets that it routes again
-       (38 in run K16). Sign-off's ``nets_rerouted`` counts the release nets whose wires changed,
-       270 of the limit's 1,000 by these runs.
+       (38 in run K16). Sign-off's ``nets_rerouted`` counts every net whose wires differ from
+       release 1.2's, new nets included: 877 of the limit's 1,000 in run W13.
      - Run K16 (routing step's list), ``gms_mask`` sign-off (goals)
    * - M7
      - The new cells could push the SLVT share over its limit.
