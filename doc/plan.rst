@@ -691,3 +691,9 @@ The routed ECO is extracted and timed at SS and FF. It is filled, its netlist, c
 parasitics are written as release 1.2's final stage writes them, and the GDS and the hand-off views
 follow by the release's own make rules. Sign-off then runs on ``signoff/gms_mask.toml``, and the
 project checks and the views check run on the ECO's database and views.
+
+Sign-off's DRC check draws 41 of the die's 204 windows. Every 10 um tile that holds an added cell
+or a rerouted net must be drawn at least once, so further draws run with ``--seed``
+(``eco/drc_draws.sh``), each in its own output folder, and a draw that adds no tile of the ECO is
+stopped once its windows are known. ``eco/drc_windows.py`` names each draw's windows by tile and
+lists the ECO's tiles with the draws that checked them, and those that no draw reached.

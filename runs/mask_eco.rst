@@ -129,9 +129,16 @@ cells. The plan's section on the ECO gives the method that came out of them.
        SLVT share 19.53%, rule report clean, shift crossing met. ``runs/mask/k16_layout.png``.
    * - K17
      - dcf4fb4 and the M2 check of new sites, 8 threads
-     - Insertion again, with every M2 shape of a new cell clear of release wires
+     - Insertion and repair again, with every M2 shape of a new cell clear of release wires
      - 499 cells, 726 changed nets (501 new, 225 release). ``eco/cell_overlap.py`` finds no wire
-       over a new cell's metal, where it finds 234 on K16's final database.
+       over a new cell's metal, where it finds 234 on K16's final database. The registers sit
+       farther from their loads, and repair added 149 buffers on long wires, 31 for slew and 26
+       for hold: 706 new cells and 931 nets to route. New paths +312.1 ps setup and +8.2 ps hold;
+       every endpoint +9.65 ps and +2.58 ps.
+   * - K18
+     - 09d9c04, 8 threads
+     - As K17 with the end-of-line and corner room beside new cells' M2 shapes
+     - One register of ``clk_leaf_6`` on another site; otherwise as K17, 706 new cells.
 
 Routing
 -------
