@@ -634,7 +634,7 @@ def route(arguments):
             held += 1
     report(f"held {held} nets as special wiring, {obstructions} obstructions keep their rule spacing")
     if arguments.keepouts:
-        report(f"{add_keepouts(routing_block, arguments.keepouts)} keep-outs by supply shapes from earlier rounds")
+        report(f"{add_keepouts(routing_block, arguments.keepouts)} keep-outs from earlier rounds")
 
     # Route globally
     congestion_path = os.path.join(work, "congestion.rpt")

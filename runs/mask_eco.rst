@@ -139,6 +139,13 @@ cells. The plan's section on the ECO gives the method that came out of them.
      - 09d9c04, 8 threads
      - As K17 with the end-of-line and corner room beside new cells' M2 shapes
      - One register of ``clk_leaf_6`` on another site; otherwise as K17, 706 new cells.
+       ``eco/cell_overlap.py`` passes on its 706 cells.
+   * - K19
+     - 09d9c04, 8 threads
+     - Routing step on K18 with the corner check and its keep-outs
+     - Round 1 (931 nets, 12 passes): 87 router violations with 43 held nets, and 443 corner
+       faults against held wires, which gave 443 keep-outs. Round 2 routes 974 nets on K18 again
+       with 445 keep-outs; it was still running when this record was written.
 
 Routing
 -------
