@@ -144,8 +144,11 @@ cells. The plan's section on the ECO gives the method that came out of them.
      - 09d9c04, 8 threads
      - Routing step on K18 with the corner check and its keep-outs
      - Round 1 (931 nets, 12 passes): 87 router violations with 43 held nets, and 443 corner
-       faults against held wires, which gave 443 keep-outs. Round 2 routes 974 nets on K18 again
-       with 445 keep-outs; it was still running when this record was written.
+       faults against held wires, which gave 443 keep-outs. Round 2 (974 nets on K18 again, 445
+       keep-outs, 20 passes): 38 router violations with 11 held nets, and 291 new corner faults
+       elsewhere. Round 3 was running when this record was written. Keep-outs placed after the
+       fact move the corner faults more than they clear them, so the held wire ends near the new
+       nets may need keep-outs before the first round.
 
 Routing
 -------
