@@ -674,15 +674,29 @@ without violations ends the step, after which every net that no round routed is 
 ECO's database. The step writes the release nets that it routed again and a line for each round,
 and the sign-off's ``nets_rerouted`` counts them with the changed release nets.
 
-The router keeps the corner spacing of M2 and M3 (20 nm) among the wires that it routes, but not
-against held special wiring (run W13). After each round the step therefore compares every routed
-shape with the held wires on M2 and M3 itself and counts a corner closer than the rule as a
-violation. The new net is routed again in the next round with an obstruction over the fault's
-box, grown by the rule, and the held net keeps its wires, so that corner faults add no rerouted
-release net. As in the kit's deck, a corner that touches a side-by-side run within the rule is
-left to the parallel spacing rules. A routed
-database of the step is then checked for any wire over a new cell's metal of another net
-(``eco/cell_overlap.py``).
+The global route of each round plans every net, the held ones too, so that the new nets' guides
+keep out of the room that the held wires fill: the global router counts a net's existing wires as
+used room, but never special wiring, and with the held nets made special first it routed the new
+nets as if the die were empty (runs K19 and K20 against K21).
+
+The router keeps the corner spacing of M2 and M3 (20 nm) and the end-of-line keep-outs among the
+wires that it routes, but not against held special wiring (run W13). Two measures close that gap.
+Before detailed routing, every convex corner of a held wire on M2 and M3 inside a new net's global
+route blocks the via sites at which a new wire's metal would end within the rule of it, on the
+next track across: a blockage of 1 x 1 nm at each such site's centre, on the cut layer of each via
+that lands on the corner's layer (V1 and V2 for M2, V2 and V3 for M3). A new wire ends at a via,
+so it cannot end there; sites lie on the tracks of the two layers that the via joins, so the
+neighbouring sites keep the cut spacing to the blockage. A via that the router puts off the
+tracks, as at some pin access points, is not covered. After each round the router's own rule
+checker runs over the whole die on the round's output, in which every net is an ordinary net
+again; a violation that names a routed net is a violation of the round. A corner or end-of-line
+violation against a held wire gives the new net an obstruction over the violation's box, grown by
+the corner rule, in the next round, and the held net keeps its wires; any other violation with a
+held signal net routes that net again. On K16's layout the checker named 244 corner faults on M2
+and M3 with a routed net where sign-off's routing check of W13 named 245; on the other rules the
+counts differ (18 end-of-line keep-outs on M2 to M6 against W13's 18 on M2, 54 shorts on M2
+against 120), and sign-off stays the judge. A routed database of the step is then checked for any wire over a new cell's metal
+of another net (``eco/cell_overlap.py``).
 
 Finishing
 ~~~~~~~~~

@@ -149,6 +149,28 @@ cells. The plan's section on the ECO gives the method that came out of them.
        elsewhere. Round 3 was running when this record was written. Keep-outs placed after the
        fact move the corner faults more than they clear them, so the held wire ends near the new
        nets may need keep-outs before the first round.
+   * - K20
+     - dev, 8 threads
+     - Routing step on K18 with blockages beside held corners: a 1 nm blockage on V1 and V2 (M2)
+       or V2 and V3 (M3) in the middle of the span of via centres that would end within the
+       corner rule, for every held corner in a new net's global route (966,000 blockages)
+     - The blockages were created after pin access had read the design, and the router did not
+       see them (violations of the first pass equal to K19's, 6,580); pin access before the
+       global route was dropped and the run started again. Round 1 then: 50 corner faults (K19:
+       443), but 210 router violations with 74 held nets (K19: 87 and 43), 69 of them cut spacing
+       and shorts on V1 and V2 where a via beside a blockage off its own track broke the cut
+       spacing. Stopped in round 2.
+   * - K21
+     - dev, 7 threads
+     - As K20, with the global route of every net before the held nets are made special
+     - The global router counted the held wires as used room (M2's resources 254,177 against
+       553,238 with special wiring) and moved the new nets' guides up to M4 to M6. Violations
+       after the first pass fell from 7,986 to 2,436. Stopped in round 1 for K22.
+   * - K22
+     - dev, 7 threads
+     - As K21, with the blockages at the via sites on the tracks of the via's two layers, and
+       the router's rule checker on each round's output in place of the step's corner check
+     - 414,915 blockages. Running.
 
 Routing
 -------
