@@ -404,7 +404,10 @@ M17 are faults that the review missed and sign-off run W13 found on the first fi
        wires. Found by sign-off run W13 (248 corner faults in its routing check), not by the
        review.
      - high
-     - The routing step checks corner spacing to held wires on M2 and M3 after each round and
-       routes the new net of each fault again around a keep-out at the fault.
-     - The routing step's corner check (235 of W13's 248 found on K16), ``gms_mask`` sign-off
-       (routing, drc)
+     - Before detailed routing, held corners on M2 and M3 in the new nets' global routes block
+       the via sites on the next track at which a new wire would end within the rule. After each
+       round the router's rule checker runs on the output, with every net ordinary again; a
+       corner or end-of-line violation against a held wire gives the new net a keep-out at it in
+       the next round.
+     - The rule checker in the routing step (244 corner faults on M2 and M3 of K16, where W13
+       named 245), runs K20 to K23, ``gms_mask`` sign-off (routing, drc)
