@@ -170,7 +170,15 @@ cells. The plan's section on the ECO gives the method that came out of them.
      - dev, 7 threads
      - As K21, with the blockages at the via sites on the tracks of the via's two layers, and
        the router's rule checker on each round's output in place of the step's corner check
-     - 414,915 blockages. Running.
+     - 414,915 blockages. Stopped in round 1 for K23, the same code at the pinned 8 threads.
+   * - K23
+     - 108b039, 8 threads, as ``make mask-route`` runs it
+     - As K22
+     - Round 1: 188 router violations after 12 passes (first pass 2,217). 66 of them were cut
+       spacing and cut shorts on V1 and V2 against the blockages, at pins: a new net's V1 lies
+       only at a pin, and the router cannot move a pin's access. Of the 122 others, 117 lay
+       within 40 nm of a pin (M2 shorts and end-of-line keep-outs against held wires). The step
+       then stopped: the rule check's command lacked its ``--nets`` argument.
 
 Routing
 -------
