@@ -274,7 +274,8 @@ The plan's section on the sector mask ECO was reviewed against the requirements 
 alone, in the same way, after a first trial of the insertion on release 1.2's database (run K1).
 The first eight rows are the faults reported, M9 to M15 the cases that the plan survived, among
 them its specification change, the new cells' places, clocks, scan, routing and counts. M16 and
-M17 are faults that the review missed and sign-off run W13 found on the first finished ECO.
+M17 are faults that the review missed and sign-off run W13 found on the first finished ECO, and
+M18 one that routing run K24 found.
 
 .. list-table::
    :header-rows: 1
@@ -410,4 +411,15 @@ M17 are faults that the review missed and sign-off run W13 found on the first fi
        corner or end-of-line violation against a held wire gives the new net a keep-out at it in
        the next round.
      - The rule checker in the routing step (244 corner faults on M2 and M3 of K16, where W13
-       named 245), runs K20 to K23, ``gms_mask`` sign-off (routing, drc)
+       named 245), runs K20 to K25 (still 150 corner faults after K25's first round, open),
+       ``gms_mask`` sign-off (routing, drc)
+   * - M18
+     - A new cell's pin whose M2 tracks are free only at a point gets a via pad against held
+       wires: end-of-line keep-out faults and shorts that no pass clears. Found by run K24, not
+       by the review.
+     - high
+     - A site needs room on two M2 tracks at each signal pin for a via's pad with its
+       end-to-end spacing, and no held wire end within corner spacing of the pad on the
+       neighbouring tracks.
+     - Run K25 (router faults at new cells' pins 5, against 55 in K24), ``gms_mask`` sign-off
+       (routing, lvs)

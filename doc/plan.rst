@@ -604,10 +604,13 @@ Every cell of release 1.2 stays where it is. Every new cell is put on free sites
 rows in which a cell, a blockage and the padding site beside a padded cell are taken
 (``eco/mask_sites.tcl``), so that no new cell takes the empty site of an existing cell. A new cell
 of five or more signal pins also needs a free site on each side for its own padding (rule 2), so it
-keeps one empty site on each side. A site is taken only where each signal pin of the cell keeps two
-M2 tracks free of the release's wires at its x (``eco/m2_map.py`` reads them from the release's
-DEF), because the router computes pin access without looking at wires and left pins under held
-wires shorted (run K3, whose cells the detailed placer had put down). Every M2 shape of the
+keeps one empty site on each side. A site is taken only where each signal pin of the cell has room
+on two M2 tracks for a via's pad (28 nm) with the end-to-end spacing (31 nm) to the release's wires
+on that track, and no release wire ending within the corner spacing of the pad's ends on the
+neighbouring tracks (``eco/m2_map.py`` reads the wires from the release's DEF). The router takes
+pin access without regard to held wires: it left pins under held wires shorted (run K3, whose cells
+the detailed placer had put down), and where only a point of each track was free, it put pads
+against held wires with end-of-line keep-out faults and shorts (run K24). Every M2 shape of the
 cell, pins and obstructions, must also be clear of the release's wires by the spacing and the
 end-of-line keep-out (25 nm) along its track, and no release wire may end on a neighbouring track
 within the corner spacing (20 nm) of the shape's ends. The scan register has M2 pins and
@@ -667,9 +670,11 @@ later rounds after 20. A held signal net in a round's violations is routed again
 round, and from then on counts as a rerouted release net. A violation between a new wire and a
 supply via stack gets an obstruction over the stack, grown by two tracks, in the later rounds,
 because the stack's pads lie off the M3 tracks and the router does not clear a wire beside them.
-While a round leaves more than ten violations, the next one routes every net so far again on the
-ECO's database, so that they share the room; after that a round routes only the nets in the last
-violations, on the round before. The supply nets and the trunk are never routed again, and a round
+While a round leaves more than 300 router violations, the next one routes every net so far again
+on the ECO's database, so that they share the room; otherwise a round routes only the nets in the
+last violations, on the round before. With the global route below, the first round's violations
+lie at single pins and corners (run K23), so in practice every round after the first is of the
+second kind. The supply nets and the trunk are never routed again, and a round
 without violations ends the step, after which every net that no round routed is compared with the
 ECO's database. The step writes the release nets that it routed again and a line for each round,
 and the sign-off's ``nets_rerouted`` counts them with the changed release nets.
@@ -684,10 +689,13 @@ wires that it routes, but not against held special wiring (run W13). Two measure
 Before detailed routing, every convex corner of a held wire on M2 and M3 inside a new net's global
 route blocks the via sites at which a new wire's metal would end within the rule of it, on the
 next track across: a blockage of 1 x 1 nm at each such site's centre, on the cut layer of each via
-that lands on the corner's layer (V1 and V2 for M2, V2 and V3 for M3). A new wire ends at a via,
-so it cannot end there; sites lie on the tracks of the two layers that the via joins, so the
-neighbouring sites keep the cut spacing to the blockage. A via that the router puts off the
-tracks, as at some pin access points, is not covered. After each round the router's own rule
+that lands on the corner's layer (V2 for M2, V2 and V3 for M3). A new wire ends at a via, so it
+cannot end there; sites lie on the tracks of the two layers that the via joins, so the neighbouring
+sites keep the cut spacing to the blockage. A new net has V1 only at its pins, where a blockage
+stops the pin's access (run K23), so V1 sites and sites within 45 nm of a routed net's pin are not
+blocked. The blockages cut the corner faults on M2 and M3 of a first round from 443 (K19) to 142 (K24) and 150
+(K25). Most that remain lie where the router lengthened a line end beyond its via, by 5 nm on M2
+and 11 nm on M3, or at a pin's via; the blockages do not yet allow for that lengthening. After each round the router's own rule
 checker runs over the whole die on the round's output, in which every net is an ordinary net
 again; a violation that names a routed net is a violation of the round. A corner or end-of-line
 violation against a held wire gives the new net an obstruction over the violation's box, grown by
@@ -695,8 +703,11 @@ the corner rule, in the next round, and the held net keeps its wires; any other 
 held signal net routes that net again. On K16's layout the checker named 244 corner faults on M2
 and M3 with a routed net where sign-off's routing check of W13 named 245; on the other rules the
 counts differ (18 end-of-line keep-outs on M2 to M6 against W13's 18 on M2, 54 shorts on M2
-against 120), and sign-off stays the judge. A routed database of the step is then checked for any wire over a new cell's metal
-of another net (``eco/cell_overlap.py``).
+against 120), and sign-off stays the judge. The step's comparison run on K16's routed database
+failed with 329 rule check violations, as it must. Keep-outs placed after a round move the faults
+more than they clear them, and they add faults of their own: 43 of round 2's router violations in
+K24 lay against keep-outs. A routed database of the step is then checked for any wire over a new
+cell's metal of another net (``eco/cell_overlap.py``).
 
 Finishing
 ~~~~~~~~~

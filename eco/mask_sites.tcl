@@ -91,16 +91,6 @@ proc read_m2_map {file} {
     }
 }
 
-proc m2_free {x y} {
-    global m2_taken
-    if {![dict exists $m2_taken $y]} {
-        return 1
-    }
-    lassign [dict get $m2_taken $y] lows highs
-    set index [lsearch -sorted -integer -bisect $lows $x]
-    return [expr {$index < 0 || [lindex $highs $index] < $x}]
-}
-
 # Signal pins of a master as M1 strips: x centre, y low and y high in the cell
 proc pin_strips {master orient} {
     global pin_cache
@@ -133,6 +123,24 @@ proc pin_strips {master orient} {
     return $strips
 }
 
+# A pin's access on a track: a via's M2 pad (28 nm) with the end-to-end spacing of 31 nm on its
+# own track, and no wire end on a neighbouring track within the corner spacing of its ends
+# The pads that the router put where only a point on the track was free met held wires with
+# end-of-line keep-outs and shorts (run K24).
+proc pad_free {x track offset} {
+    global track_offsets
+    if {![m2_range_free [expr {$x - 27}] [expr {$x + 27}] $track]} {
+        return 0
+    }
+    foreach side {-36 36} {
+        if {[expr {$offset + $side}] in $track_offsets
+                && ![m2_no_corner [expr {$x - 14}] [expr {$x + 14}] [expr {$track + $side}]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc pins_clear {master orient x y} {
     global row_height track_offsets
     foreach boxes [pin_strips $master $orient] {
@@ -146,7 +154,7 @@ proc pins_clear {master orient x y} {
                     continue
                 }
                 incr tracks
-                if {[m2_free [expr {$x + $px}] $track]} {
+                if {[pad_free [expr {$x + $px}] $track $offset]} {
                     incr free
                 }
             }

@@ -179,6 +179,33 @@ cells. The plan's section on the ECO gives the method that came out of them.
        only at a pin, and the router cannot move a pin's access. Of the 122 others, 117 lay
        within 40 nm of a pin (M2 shorts and end-of-line keep-outs against held wires). The step
        then stopped: the rule check's command lacked its ``--nets`` argument.
+   * - K24
+     - 01af409, 8 threads, as ``make mask-route`` runs it
+     - As K23, with no V1 blockage and none within 45 nm of a routed net's pin (184,127 in round
+       1), line-end faults of the router kept out instead of routed again, and rounds after the
+       first on the round before
+     - Round 1 (931 nets): 58 router violations (first pass 2,217) and 218 rule check violations
+       with routed nets (142 corner faults on M2 and M3, the rest shorts and line ends at pins),
+       43 held nets to route again, 159 keep-outs. Round 2 (194 nets on round 1): 253 with 16
+       more held nets and 122 more keep-outs; 43 of its router violations lay against the
+       keep-outs. Of the router's faults at pins, most lay at new cells' pins, whose sites had
+       only a free point on two M2 tracks, not room for a via's pad with its line-end spacing.
+       Not converging; stopped in round 3 with 990 nets (limit 1,000).
+   * - K25
+     - dev (``eco/mask_sites.tcl`` with the pad rule), 8 threads for insertion, repair and
+       routing
+     - Insertion and repair on release 1.2 with each new pin needing room for a via's pad with
+       its line-end spacing on two M2 tracks, and no held wire end within corner spacing of the
+       pad on the neighbouring tracks; then the routing step of K24
+     - Insertion as K18 but for the logic's sites (at most 5.652 um from their aim against
+       5.481). Repair added 213 cells (K18: 207), so 712 new cells against the goal of 706, and
+       937 nets to route. New paths +312.5/+8.19 ps, every endpoint +9.65/+2.58 ps. Round 1:
+       32 router violations (K24: 58), of which 5 at new cells' pins (K24: 55) and 21 shorts at
+       changed release pins; the rule check named 199 violations with routed nets, 150 of them
+       corner faults on M2 and M3, mostly where the router lengthened a line end beyond its via
+       (5 nm on M2, 11 nm on M3) or at a pin's via. The round's session was then killed for
+       memory (status -9) while two analysis sessions ran beside its rule check, which takes
+       about 24 GB; it was started again.
 
 Routing
 -------
@@ -226,9 +253,8 @@ adjacent track, 0 to 3 nm staggered from the held wire's end::
    u_merge_sched/g_unit[0].u_merge/_08360_ M3 x 60.552 to 60.570 starts at y 14.251
 
 The router keeps the layers' corner spacing between its own wires but not against held special
-wiring, which is how the step holds the release's nets. This fault is open: the routing step
-must check corner spacing to held wires itself and route the nets in such faults again with a
-keep-out, as it does by the supply stacks.
+wiring, which is how the step holds the release's nets. The section below gives what the step
+does about it since, and how far that got.
 
 Sign-off's ``routing`` check, which the pending row held open, reports the same kinds over the
 whole die: 248 corner-spacing faults (59 on M2, 186 on M3, one each on M4 to M6), 120 M2 shorts
@@ -259,3 +285,43 @@ the ECO's registers in blue and its other cells in red, each grown by 1 um so th
 release's cells in grey. The pending masks lie by the configuration registers in the south-east,
 the active masks and the key gates by the input and rank stages in the west, and the repair's
 buffers along the long nets between them.
+
+Corner faults and pin access after W13 (K19 to K25)
+---------------------------------------------------
+
+Keep-outs placed after a round, at each corner fault against a held wire, moved the faults more
+than they cleared them (K19: 443 faults, then 291 elsewhere). Three changes followed, each judged
+on the first round of the routing step on K18's or K25's insertion:
+
+- Blockages beside held corners before detailed routing (K20 to K24). The router read them only
+  once pin access no longer ran before the global route (K20's first start saw none of its
+  966,000 blockages). Off-track blockages and V1 blockages broke the cut spacing of pin access
+  vias that the router could not move (66 of K23's 188 violations), so blockages now sit at via
+  sites on the tracks, on V2 and V3 only, and not near a routed net's pin. Corner faults on M2
+  and M3 after a first round: 443 (K19), 142 (K24), 150 (K25).
+- The global route of every net before the held nets become special (K21): first-pass violations
+  2,436 against 7,986, since the new nets' guides keep out of the full M2 and M3 regions.
+- The router's own rule checker on each round's output, with every net ordinary again, in place
+  of the step's corner check. On K16's database it named 244 corner faults on M2 and M3 with a
+  routed net where W13 named 245; the step's comparison on that database failed with 329
+  violations.
+
+What remains, in K24 and K25's first rounds:
+
+- Line ends that the router lengthened beyond their via (5 nm on M2, 11 nm on M3) end within the
+  corner spacing of a held wire's end on the next track, at sites that the blockages leave open
+  since they take only the via's own metal. These are most of the 150 corner faults of K25.
+- Pads of pin access vias. At new cells, K24's sites had only a point of two M2 tracks free; the
+  pad rule of K25 cut the router's faults at new cells' pins from 55 to 5. At release pins whose
+  net the ECO changed, 21 shorts against held M2 wires remained in K25; those release nets must
+  be routed again.
+- Round 2 of K24, on round 1's output with 159 keep-outs and 43 held nets, ended with 253
+  violations, 43 of its router violations against the keep-outs, and reached 990 nets against
+  the goal of 1,000. Keep-outs at pins stop the pin's access.
+- K25's repair added 213 cells, so 712 new cells against the goal of 706.
+
+So no routing of the ECO has passed since K16, and ``gms_mask`` is not signed off. The next
+steps that these runs point to: blockages that allow for the router's line-end lengthening;
+routing the release nets at shorted release pins again from the first round; and a repair that
+keeps the new cells within the goal of 706.
+
