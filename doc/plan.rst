@@ -697,7 +697,10 @@ blocked. The blockages cut the corner faults on M2 and M3 of a first round from 
 (K25). Most that remain lie where the router lengthened a line end beyond its via, by 5 nm on M2
 and 11 nm on M3, or at a pin's via; the blockages do not yet allow for that lengthening. After each round the router's own rule
 checker runs over the whole die on the round's output, in which every net is an ordinary net
-again; a violation that names a routed net is a violation of the round. A corner or end-of-line
+again; a violation that names a net of the round is a violation of the round, and after the last
+round the checker runs once more for every routed net. It runs in a session of its own once the
+round's session has ended: it takes about 24 GB, and beside a round's session the machine ran
+out of memory (run K25). A corner or end-of-line
 violation against a held wire gives the new net an obstruction over the violation's box, grown by
 the corner rule, in the next round, and the held net keeps its wires; any other violation with a
 held signal net routes that net again. On K16's layout the checker named 244 corner faults on M2

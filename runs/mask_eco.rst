@@ -205,7 +205,11 @@ cells. The plan's section on the ECO gives the method that came out of them.
        corner faults on M2 and M3, mostly where the router lengthened a line end beyond its via
        (5 nm on M2, 11 nm on M3) or at a pin's via. The round's session was then killed for
        memory (status -9) while two analysis sessions ran beside its rule check, which takes
-       about 24 GB; it was started again.
+       about 24 GB. Started again, the round was killed the same way at its rule check, beside a
+       sign-off run that ``make -n signoff`` had started by mistake (a recipe line that calls
+       ``$(MAKE)`` runs even under ``-n``); the round's own session held 27.8 GB then. The rule
+       check now runs in the rounds' process after the round's session has ended, and K25 was
+       started a third time.
 
 Routing
 -------
