@@ -209,7 +209,10 @@ cells. The plan's section on the ECO gives the method that came out of them.
        sign-off run that ``make -n signoff`` had started by mistake (a recipe line that calls
        ``$(MAKE)`` runs even under ``-n``); the round's own session held 27.8 GB then. The rule
        check now runs in the rounds' process after the round's session has ended, and K25 was
-       started a third time.
+       started a third time (0a72187's rule check, without the final check): round 1 gave the
+       same 32 router violations, and its rule check ran to the end (199 with routed nets), so
+       round 1 routes 27 held nets again and keeps out 152 boxes. Round 2 was running when this
+       record was written.
 
 Routing
 -------
