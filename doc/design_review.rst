@@ -405,14 +405,15 @@ M18 one that routing run K24 found.
        wires. Found by sign-off run W13 (248 corner faults in its routing check), not by the
        review.
      - high
-     - Before detailed routing, held corners on M2 and M3 in the new nets' global routes block
-       the via sites on the next track at which a new wire would end within the rule. After each
-       round the router's rule checker runs on the output, with every net ordinary again; a
-       corner or end-of-line violation against a held wire gives the new net a keep-out at it in
-       the next round.
+     - The routing session holds the release's nets as ordinary nets without global routes, so
+       that the router keeps every rule against their wires and routes only the changed nets;
+       only the trunk stays special wiring. After each round the router's rule checker runs on
+       the output; a held net in one of its faults is routed again in the next round. (Runs K20
+       to K25 held every net as special wiring and blocked the via sites beside held corners.)
      - The rule checker in the routing step (244 corner faults on M2 and M3 of K16, where W13
-       named 245), runs K20 to K25 (still 150 corner faults after K25's first round, open),
-       ``gms_mask`` sign-off (routing, drc)
+       named 245); runs K20 to K25 (150 corner faults after K25's first round) against K26 (5
+       after its first round); ``gms_mask`` sign-off (routing, drc), not yet run on a route of
+       this method
    * - M18
      - A new cell's pin whose M2 tracks are free only at a point gets a via pad against held
        wires: end-of-line keep-out faults and shorts that no pass clears. Found by run K24, not

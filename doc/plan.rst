@@ -658,59 +658,59 @@ Routing
 The nets to route are exactly the nets without wires: the ECO clears the wires of every net whose
 pins it changed, and the new nets have none. Every other net, the trunk among them, keeps its
 wires exactly. The detailed router cannot be limited to some nets of a routed database: run on the
-whole database it reroutes every net or stops on pins that were not touched. So the changed nets are
-routed in a scratch session read from the ECO's DEF, in which every other net is made special with
-its wires as special wires, and their new wires are copied back into the ECO's database. The step
-compares every other net's wires with the ECO's database before routing and stops if one differs.
+whole database it stops on pins that were not touched, and once past them it routes again every
+net that has a global route, whatever wires it has (runs EC2 to EC4). So the changed nets are
+routed in a scratch session read from the ECO's DEF, and their new wires are copied back into the
+ECO's database. In that session every other net keeps its wires as an ordinary net but loses its
+global route, and the router routes only the nets that have one, the changed nets. The trunk, and
+every net with a wire within four spacings of the trunk's rule spacing on M6 and M7, is held as
+special wiring instead, since the router never changes special wiring; each trunk shape gets an
+obstruction grown by its rule's extra spacing, so that new wires keep the double spacing. The step
+compares every net that it did not route with the ECO's database and stops if one differs.
 
-The router treats a held wire as fixed, so where a new wire can reach a pin only past the end of a
-held wire, no pass clears the violation. The step therefore routes in rounds, each in a session of
-its own. The first round routes the changed nets on the ECO's database and stops after 12 passes,
-later rounds after 20. A held signal net in a round's violations is routed again in the next
-round, and from then on counts as a rerouted release net. A violation between a new wire and a
-supply via stack gets an obstruction over the stack, grown by two tracks, in the later rounds,
-because the stack's pads lie off the M3 tracks and the router does not clear a wire beside them.
-While a round leaves more than 300 router violations, the next one routes every net so far again
-on the ECO's database, so that they share the room; otherwise a round routes only the nets in the
-last violations, on the round before. With the global route below, the first round's violations
-lie at single pins and corners (run K23), so in practice every round after the first is of the
-second kind. The supply nets and the trunk are never routed again, and a round
-without violations ends the step, after which every net that no round routed is compared with the
-ECO's database. The step writes the release nets that it routed again and a line for each round,
-and the sign-off's ``nets_rerouted`` counts them with the changed release nets.
+Held as ordinary nets, the release's wires are seen by the router as wires of the design: it keeps
+the corner spacing of M2 and M3 (20 nm) and the end-of-line keep-outs against them as among its own
+wires, which it did not do against special wiring (runs W13 and K19 to K25, below). It may also rip
+up a held net that it finds in one of its faults and route it again; the step finds such nets by
+their fingerprints, copies their new wires with the changed nets' and counts them as rerouted
+release nets. The router then also reports release 1.2's own faults between held wires near the
+new ones (end-of-line keep-outs, which the router's rules have and sign-off's rule deck does not);
+only a fault with a routed net or a cell on one is a fault of the step.
 
-The global route of each round plans every net, the held ones too, so that the new nets' guides
-keep out of the room that the held wires fill: the global router counts a net's existing wires as
-used room, but never special wiring, and with the held nets made special first it routed the new
-nets as if the die were empty (runs K19 and K20 against K21).
+The router cannot move a held wire that has no global route, so where a new wire can reach a pin
+only past a held wire, no pass clears the fault. The step therefore routes in rounds, each in a
+session of its own. The first round routes the changed nets on the ECO's database and stops after
+12 passes, later rounds after 20. A held signal net in a round's faults is routed again in the next
+round, and from then on counts as a rerouted release net. A fault between a new wire and a supply
+via stack gets an obstruction over the stack, grown by two tracks, in the later rounds, because the
+stack's pads lie off the M3 tracks and the router does not clear a wire beside them; a corner or
+end-of-line fault against the trunk gets an obstruction over the fault's box, grown by the corner
+rule. While a round leaves more than 300 router faults, the next one routes every net so far again
+on the ECO's database; otherwise a round routes only the nets in the last faults, on the round
+before. The supply nets and the trunk are never routed again, and a round without faults ends the
+step, after which every net that no round routed is compared with the ECO's database. The step
+writes the release nets that it routed again and a line for each round, and the sign-off's
+``nets_rerouted`` counts them with the changed release nets.
 
-The router keeps the corner spacing of M2 and M3 (20 nm) and the end-of-line keep-outs among the
-wires that it routes, but not against held special wiring (run W13). Two measures close that gap.
-Before detailed routing, every convex corner of a held wire on M2 and M3 inside a new net's global
-route blocks the via sites at which a new wire's metal would end within the rule of it, on the
-next track across: a blockage of 1 x 1 nm at each such site's centre, on the cut layer of each via
-that lands on the corner's layer (V2 for M2, V2 and V3 for M3). A new wire ends at a via, so it
-cannot end there; sites lie on the tracks of the two layers that the via joins, so the neighbouring
-sites keep the cut spacing to the blockage. A new net has V1 only at its pins, where a blockage
-stops the pin's access (run K23), so V1 sites and sites within 45 nm of a routed net's pin are not
-blocked. The blockages cut the corner faults on M2 and M3 of a first round from 443 (K19) to 142 (K24) and 150
-(K25). Most that remain lie where the router lengthened a line end beyond its via, by 5 nm on M2
-and 11 nm on M3, or at a pin's via; the blockages do not yet allow for that lengthening. After each round the router's own rule
-checker runs over the whole die on the round's output, in which every net is an ordinary net
-again; a violation that names a net of the round is a violation of the round, and after the last
-round the checker runs once more for every routed net. It runs in a session of its own once the
-round's session has ended: it takes about 24 GB, and beside a round's session the machine ran
-out of memory (run K25). A corner or end-of-line
-violation against a held wire gives the new net an obstruction over the violation's box, grown by
-the corner rule, in the next round, and the held net keeps its wires; any other violation with a
-held signal net routes that net again. On K16's layout the checker named 244 corner faults on M2
-and M3 with a routed net where sign-off's routing check of W13 named 245; on the other rules the
-counts differ (18 end-of-line keep-outs on M2 to M6 against W13's 18 on M2, 54 shorts on M2
-against 120), and sign-off stays the judge. The step's comparison run on K16's routed database
-failed with 329 rule check violations, as it must. Keep-outs placed after a round move the faults
-more than they clear them, and they add faults of their own: 43 of round 2's router violations in
-K24 lay against keep-outs. A routed database of the step is then checked for any wire over a new
-cell's metal of another net (``eco/cell_overlap.py``).
+The global route of each round plans only the changed nets, and counts every held ordinary net's
+wires as used room, so that the new nets' guides keep out of the room that the held wires fill (runs
+K19 and K20 against K21).
+
+After each round the router's own rule checker runs over the whole die on the round's output; a
+violation that names a net of the round is a fault of the round, and after the last round the
+checker runs once more for every routed net. It runs in a session of its own once the round's
+session has ended: it takes about 24 GB, and beside a round's session the machine ran out of memory
+(run K25). On K16's layout the checker named 244 corner faults on M2 and M3 with a routed net where
+sign-off's routing check of W13 named 245; on the other rules the counts differ (18 end-of-line
+keep-outs on M2 to M6 against W13's 18 on M2, 54 shorts on M2 against 120), and sign-off stays the
+judge. The step's comparison run on K16's routed database failed with 329 rule check violations, as
+it must. A routed database of the step is then checked for any wire over a new cell's metal of
+another net (``eco/cell_overlap.py``).
+
+Until run K25 the step held every other net as special wiring. The router kept no corner spacing
+or end-of-line keep-out against special wiring, and blockages at the via sites beside held corners
+(``--hold special``, still in the script) cut the first round's corner faults on M2 and M3 only from
+443 (K19) to 150 (K25). Held as ordinary nets, the first round on the same insertion left 5 (K26).
 
 Finishing
 ~~~~~~~~~

@@ -102,9 +102,13 @@ $(MASK)/7_2_repair.odb: $(MASK)/7_1_insert.odb $(MASK)/unchanged.spef \
 # The routed database takes the name of release 1.2's ECO output, so that release 1.2's finishing
 # stage serves it unchanged. The step routes in rounds (plan, Sector mask ECO): a round that ends
 # with violations against held release nets routes them again in the next one. Its thread count
-# is pinned, since the detailed router's result depends on it.
+# is pinned, since the detailed router's result depends on it. The release's nets are held as
+# ordinary nets without guides, the trunk as special wiring (plan, Sector mask ECO, Routing).
+# Each round stops after 12 passes: from the 18th the router rips up held nets too, and in run K27
+# it then tripled its faults and stopped on a held net's pin without an access point (DRT-1231).
 MASK_ROUTE_THREADS := 8
-MASK_ROUTE_PASSES := 12,20,20,20,20,20
+MASK_ROUTE_PASSES := 12,12,12,12,12,12
+MASK_ROUTE_HOLD := ordinary
 
 mask-route: $(MASK)/5_eco.odb
 
@@ -113,7 +117,7 @@ $(MASK)/5_eco.odb: $(MASK)/7_2_repair.odb $(call stamp,mask_route,eco/route_nets
 	set -o pipefail; log=$(MASK)/logs/7_3_route-$$(date +%Y%m%d-%H%M%S).log; ln -sf $$(basename $$log) $(MASK)/logs/7_3_route.log; \
 		FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -python -exit -threads $(MASK_ROUTE_THREADS) eco/route_nets.py \
 		--input $(MASK)/7_2_repair.odb --nets $(MASK)/route_nets.txt --output $@ --threads $(MASK_ROUTE_THREADS) \
-		--round-passes $(MASK_ROUTE_PASSES) --reuse --openroad $(OPENROAD) --work $(MASK)/route 2>&1 | tee $$log || { rm -f $@; exit 1; }
+		--round-passes $(MASK_ROUTE_PASSES) --hold $(MASK_ROUTE_HOLD) --reuse --openroad $(OPENROAD) --work $(MASK)/route 2>&1 | tee $$log || { rm -f $@; exit 1; }
 	set -o pipefail; $(OPENROAD) -python -exit -threads 1 eco/cell_overlap.py --db $@ --cells $(MASK)/eco_cells.txt 2>&1 \
 		| tee $(MASK)/logs/7_3_cell_overlap.log || { rm -f $@; exit 1; }
 

@@ -211,8 +211,47 @@ cells. The plan's section on the ECO gives the method that came out of them.
        check now runs in the rounds' process after the round's session has ended, and K25 was
        started a third time (0a72187's rule check, without the final check): round 1 gave the
        same 32 router violations, and its rule check ran to the end (199 with routed nets), so
-       round 1 routes 27 held nets again and keeps out 152 boxes. Round 2 was running when this
-       record was written.
+       round 1 routes 27 held nets again and keeps out 152 boxes. Round 2 was stopped by the end of
+       the session.
+   * - X4
+     - 2fed230, 8 threads
+     - ``make build/gms/6_final.odb build/gms/6_final.gds views`` on a new machine with an empty
+       build folder: release 1.2 built again from the committed files
+     - Synthesis to views in 92 minutes (19:31 to 21:03). The ECO's insertion and repair on it (``make
+       build/mask/7_2_repair.odb``) gave what they gave on X3 in K25: 712 new cells, 937 nets to
+       route, new paths +312.5/+8.19 ps. K26 onwards start from this build.
+   * - K26
+     - dev, 8 threads
+     - Routing step with every other net held as an ordinary net without a global route, the
+       trunk and nets beside it as special wiring, no blockages (``--hold ordinary``)
+     - Round 1 (937 nets, 12 passes, 23 minutes): 109 router violations, of which 45 with a
+       routed net (30 shorts at pins, 9 end-of-line keep-outs, 6 others) and 64 release 1.2's own
+       end-of-line keep-outs between held wires; the router routed 10 held nets again. The rule
+       check named 57 violations with a routed net, 6 of them corner faults (K25: 150 of 199).
+       Stopped, since the step took the release's own faults for its own and would have routed
+       their nets again; from K27 only a fault with a routed net or a cell on one counts.
+   * - K27
+     - dev, 8 threads, as ``make build/mask/5_eco.odb`` runs it
+     - As K26, counting only faults with routed nets
+     - Round 1 as K26: 45 router and 57 rule check faults, 31 held nets and the router's 10 to
+       route again. Among the router's 10 was ``clk_htree_7_121_out``, a net of the H-tree, which
+       must keep its wires. Round 2 (69 nets, 20 passes) reached 68 router violations by its 8th
+       pass and kept them to the 17th; from the 18th the router ripped up held nets too (191) and
+       stopped on a held register's pin without an access point (DRT-1231). Stopped.
+   * - K28
+     - dev, 8 threads, as ``make build/mask/5_eco.odb`` runs it
+     - As K27, with every clock net (1,331 held, the H-tree among them) held as special wiring
+       and never routed again, and 12 passes in every round
+     - Round 1: 4,333 violations after the first pass (K27: 3,719) and 1,015 after the second;
+       in the third the router ripped up a held register's data net and stopped on its pin
+       without an access point (DRT-1231 on ``u_input/cand_reg[256]$_DFF_P_/D``, the pin of EC2).
+       Held as special wiring, the clock nets beside such pins took their access points.
+   * - K29
+     - dev, 8 threads, as ``make build/mask/5_eco.odb`` runs it
+     - As K28, with only the H-tree held as special wiring (the clock ports' nets and the
+       outputs of the tree's feeds and buffers, 156 nets, and 11 signal nets beside the trunk),
+       and a round that stops on DRT-1231 started again with the pin's net routed in it
+     - Running when this record was written.
 
 Routing
 -------
