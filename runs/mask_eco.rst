@@ -251,7 +251,14 @@ cells. The plan's section on the ECO gives the method that came out of them.
      - As K28, with only the H-tree held as special wiring (the clock ports' nets and the
        outputs of the tree's feeds and buffers, 156 nets, and 11 signal nets beside the trunk),
        and a round that stops on DRT-1231 started again with the pin's net routed in it
-     - Running when this record was written.
+     - Passed in three rounds and 64 minutes, the first routing to pass since K16. Round 1 (937
+       nets): 40 router faults with a routed net (32 shorts at pins against held wires, 8 at line
+       ends) and 53 rule check faults (9 corner faults), 34 held nets to route again and 17 that
+       the router routed again itself (two of them gated clock nets, none of the H-tree), 8
+       keep-outs. Round 2 (72 nets): 2 router and 7 rule check faults, 3 held nets. Round 3 (7
+       nets): none. 989 nets routed, 52 of them release nets routed again; every other net's
+       wires unchanged; the final rule check over all 989 nets found no violation, and
+       ``eco/cell_overlap.py`` no wire over a new cell's metal. No round stopped on DRT-1231.
 
 Routing
 -------
@@ -352,22 +359,36 @@ on the first round of the routing step on K18's or K25's insertion:
   routed net where W13 named 245; the step's comparison on that database failed with 329
   violations.
 
-What remains, in K24 and K25's first rounds:
+What remained after K24 and K25's first rounds: line ends that the router lengthened beyond their
+via (5 nm on M2, 11 nm on M3) into the corner spacing of a held wire's end, which the blockages did
+not allow for (most of K25's 150 corner faults); 21 shorts at release pins whose net the ECO
+changed, against held M2 wires; and keep-outs at pins that stopped the pins' access (K24's round
+2: 253 violations, 990 nets against the goal of 1,000).
 
-- Line ends that the router lengthened beyond their via (5 nm on M2, 11 nm on M3) end within the
-  corner spacing of a held wire's end on the next track, at sites that the blockages leave open
-  since they take only the via's own metal. These are most of the 150 corner faults of K25.
-- Pads of pin access vias. At new cells, K24's sites had only a point of two M2 tracks free; the
-  pad rule of K25 cut the router's faults at new cells' pins from 55 to 5. At release pins whose
-  net the ECO changed, 21 shorts against held M2 wires remained in K25; those release nets must
-  be routed again.
-- Round 2 of K24, on round 1's output with 159 keep-outs and 43 held nets, ended with 253
-  violations, 43 of its router violations against the keep-outs, and reached 990 nets against
-  the goal of 1,000. Keep-outs at pins stop the pin's access.
-- K25's repair added 213 cells, so 712 new cells against the goal of 706.
+Held nets as ordinary nets (K26 to K29)
+---------------------------------------
 
-So no routing of the ECO has passed since K16, and ``gms_mask`` is not signed off. The next
-steps that these runs point to: blockages that allow for the router's line-end lengthening;
-routing the release nets at shorted release pins again from the first round; and a repair that
-keeps the new cells within the goal of 706.
+All three came from one cause: the router took the held wires as special wiring, against which it
+keeps no corner spacing or end-of-line rule and which it can never move. From K26 the routing
+session keeps every held net as an ordinary net with its wires but without a global route. The
+router then routes only the changed nets, keeps every rule against the held wires as among its
+own, and where a held net stands in the way it either routes it again itself or leaves a fault
+that the next round clears by routing that net too. What the step learned on the way:
 
+- The router reports release 1.2's own end-of-line keep-outs between held wires near the new ones
+  (64 of K26's 109 router violations); sign-off's rule deck has no such fault, and they are no
+  longer the step's.
+- The router routed an H-tree net again (K27), so the H-tree stays special wiring. Holding every
+  clock net as special wiring took the access points of register pins beside them (K28).
+- From its 18th pass the router rips up held nets far from any fault, and then stops on a held
+  pin without an access point (K27); rounds stop after 12 passes.
+
+K29 passed in three rounds: 989 nets routed, of which 52 release nets routed again, no held net
+changed, no router or rule check violation. Its finishing, views and sign-off follow below.
+
+One goal is still missed: K25's insertion and repair, which K29 routed, add 712 cells against the
+goal of 706. The repair's 185 slew buffers lie on the long nets between the pending masks by the
+configuration registers and the active masks on the ungated leaf buffers of the input stage, which
+spread over 58 x 100 um since few leaves there have room (run X4's insertion). Repair on
+global-route parasitics (213 buffers) and with buffers of four times drive at least (193) gave
+more, not fewer; neither is in the flow.
