@@ -333,7 +333,7 @@ M18 one that routing run K24 found.
      - The changed release nets are counted exactly by the insertion (232 in run K4, 733 nets in
        all with the new ones), and the routing step lists the release nets that it routes again
        (38 in run K16). Sign-off's ``nets_rerouted`` counts every net whose wires differ from
-       release 1.2's, new nets included: 877 of the limit's 1,000 in run W13.
+       release 1.2's, new nets included: 877 of the limit's 1,000 in run W13, 987 in W15.
      - Run K16 (routing step's list), ``gms_mask`` sign-off (goals)
    * - M7
      - The new cells could push the SLVT share over its limit.
@@ -412,8 +412,8 @@ M18 one that routing run K24 found.
        to K25 held every net as special wiring and blocked the via sites beside held corners.)
      - The rule checker in the routing step (244 corner faults on M2 and M3 of K16, where W13
        named 245); runs K20 to K25 (150 corner faults after K25's first round) against K26 (5
-       after its first round); ``gms_mask`` sign-off (routing, drc), not yet run on a route of
-       this method
+       after its first round, K29 passed in three rounds); ``gms_mask`` sign-off W15 on K29
+       (routing and drc on the default draw passed)
    * - M18
      - A new cell's pin whose M2 tracks are free only at a point gets a via pad against held
        wires: end-of-line keep-out faults and shorts that no pass clears. Found by run K24, not
@@ -423,4 +423,4 @@ M18 one that routing run K24 found.
        end-to-end spacing, and no held wire end within corner spacing of the pad on the
        neighbouring tracks.
      - Run K25 (router faults at new cells' pins 5, against 55 in K24), ``gms_mask`` sign-off
-       (routing, lvs)
+       W15 on K29 (routing and lvs passed)

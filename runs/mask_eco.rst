@@ -386,6 +386,58 @@ that the next round clears by routing that net too. What the step learned on the
 K29 passed in three rounds: 989 nets routed, of which 52 release nets routed again, no held net
 changed, no router or rule check violation. Its finishing, views and sign-off follow below.
 
+Sign-off of K29 (W14)
+---------------------
+
+``make -o build/mask/7_2_repair.odb -o build/mask/5_eco.odb mask-views`` finished K29's layout
+(``eco``'s finishing stage: setup +6.59 ps at SS, hold +2.58 ps at FF on the extracted routes) and
+wrote its GDS and views. Run W14 is ``signoff run signoff/gms_mask.toml -j 8`` on it, with the
+pending rows of the time (routing, lvs, drc, record). Its console is ``runs/mask/w14_console.txt``::
+
+   SIGNOFF FAIL gms_mask (not signed off): 25 passed; failed: routing, drc, lvs, goals; open: record;
+   not applicable: antenna, rebuilt, levels, faults
+
+``routing``, ``drc`` and ``lvs`` failed only because nothing failed under their pending rows any
+more: the routing check, LVS (the GDS traced to the cells' pins) and the deck on the default 41
+windows found no fault, where W13 on K16 found 248 corner faults and 120 shorts, 60 LVS shorts and
+53 corner faults. The rows are gone. ``goals`` failed on ``cells_added``, 712 against 706, which
+now has its own pending row. W14's figures: setup +6.59 ps at SS and hold +2.58 ps at FF in the
+functional mode, 29.395 mW, IR drop 1.35%, clock skew 52.2 ps, cells added 712, removed 0,
+resized 0, moved 0, nets rerouted 987 (goal 1,000), bench latency 44 cycles and 25 cycles a
+crossing, mutants 93.3% on the patched RTL.
+
+Run W15 is the same sign-off with the three rows removed and a row for ``cells_added``, in its
+own output folder; it started at 00:32 on 8 threads and ended at 01:01. Its console is ``runs/mask/w15_console.txt``::
+
+   SIGNOFF OPEN gms_mask (not signed off): 28 passed; open: goals, record;
+   not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal W14's but for the mutants, 90.0% against 93.3%: mutant 9 (``first1`` reset to 1
+in ``gms_sort9``), which sign-off's set-aside proof put aside in W14, survived in W15, as it did in
+W11 against W12 of release 1.2 (README, Known weaknesses). The other survivors, 16, 23 and 94, are
+the three of release 1.2. ``gms_mask`` is therefore not signed off for two reasons only: 712 cells
+added against the goal of 706, and no recorded run, which ``make signoff`` writes.
+
+The project checks on K29's database (``make -k CHECK_DB=build/mask/6_final.odb
+CHECKS=build/mask/checks SCAN_CHAINS=build/mask/scan_chains.txt checks checks-bad``) passed:
+all 16 chains shift, clock skew 55.6 ps at SS and 37.4 ps at FF over 10,406 registers (limit
+80 ps), SLVT share 19.57%, no violation of the three yield rules, reset X-check, and the shift
+crossing of chain 15 at SS and FF. Every bad input failed as it must, and the ECO's clock walk
+stopped on its opened pin. ``make BUILD=build/mask -o build/mask/6_final.odb check-views
+check-views-bad`` passed on K29's views (every view matches the final layout) and failed on all
+five faults of the bad views, as it must.
+
+Sign-off's DRC check draws 41 of the die's 204 windows; 143 tiles hold a cell or a wire of a net
+that the ECO routed. Seeded draws (``eco/drc_draws.sh``) were started on K29's layout; the draws
+that ended by the time of this record, and the tiles that no draw has checked, are in
+``runs/mask/k29_drc_windows.txt``.
+
+.. image:: mask/k29_layout.png
+   :width: 480
+
+K29's cells as routed (``eco/mask_image.py`` on its final DEF): the ECO's registers in blue and
+its other cells in red, each grown by 1 um, the release's cells in grey.
+
 One goal is still missed: K25's insertion and repair, which K29 routed, add 712 cells against the
 goal of 706. The repair's 185 slew buffers lie on the long nets between the pending masks by the
 configuration registers and the active masks on the ungated leaf buffers of the input stage, which
