@@ -575,6 +575,9 @@ The synthesis of the patched RTL (run K0, ``make mask-synth``) has 706 more cell
 (run K1). It needs fewer than the synthesis, because it reuses the release's decode and read
 multiplexer, though it spends a gate on each key register where synthesis folds the mask into the
 quality cut. Repair adds buffers for slew and hold: 78 and 30 in run K5, which makes 607 cells.
+Since the insertion keeps every new cell's M2 clear of the release's wires and room for via pads
+at its pins (runs K17 to K25), the cells stand farther from what they join, and repair adds 185
+and 28, which makes 712 (K25 on X3, the same on X4): over the goal below, which stays open.
 The ECO's targets follow from the synthesized size:
 
 .. list-table::

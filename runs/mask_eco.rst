@@ -427,10 +427,20 @@ stopped on its opened pin. ``make BUILD=build/mask -o build/mask/6_final.odb che
 check-views-bad`` passed on K29's views (every view matches the final layout) and failed on all
 five faults of the bad views, as it must.
 
+A weakness that the checks do not fail: the sector registers' outputs are release nets that the
+ECO taps for the sector multiplexer, and the repair holds release nets as they are. On K29's final
+database at SS (OpenROAD on ``6_final.odb`` with ``6_final_ss.spef``, a session not kept in the
+flow) the worst slew at an ECO cell's input is 300.1 ps, on ``u_input/_0448_``, the output of
+``sector_reg[1]`` (an ``SDFHx1``) with 24 loads, against the library's 320 ps.
+
 Sign-off's DRC check draws 41 of the die's 204 windows; 143 tiles hold a cell or a wire of a net
-that the ECO routed. Seeded draws (``eco/drc_draws.sh``) were started on K29's layout; the draws
-that ended by the time of this record, and the tiles that no draw has checked, are in
-``runs/mask/k29_drc_windows.txt``.
+that the ECO routed. Seeded draws (``eco/drc_draws.sh``, up to three side by side on 4 threads
+each, with W15 as the default draw) ran on K29's layout from 00:32 to 02:26, when the unfinished
+ones were stopped. The default draw and 19 seeded draws that ran to their end (seeds 1 to 6, 8,
+12 to 17, 19 to 21, 25 to 29 and 31; a seed that added no unchecked tile was stopped early)
+checked 135 of the 143 tiles, with no marker outside the stock classes. Eight tiles were not
+checked: c12r00, c13r00, c15r00, c15r01, c16r01, c14r02, c05r10, c05r11.
+``runs/mask/k29_drc_windows.txt`` is written by ``eco/drc_windows.py`` from those draws.
 
 .. image:: mask/k29_layout.png
    :width: 480
@@ -443,4 +453,7 @@ goal of 706. The repair's 185 slew buffers lie on the long nets between the pend
 configuration registers and the active masks on the ungated leaf buffers of the input stage, which
 spread over 58 x 100 um since few leaves there have room (run X4's insertion). Repair on
 global-route parasitics (213 buffers) and with buffers of four times drive at least (193) gave
-more, not fewer; neither is in the flow.
+more, not fewer; so did active masks on the ungated leaves by the pending masks, with the logic
+started there (291 slew buffers on 101 nets, 325 repair cells in all), since the sector
+multiplexer's inputs and the 117 key gates then pull the logic apart. None of the three is in the
+flow.
