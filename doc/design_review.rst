@@ -293,7 +293,8 @@ M18 one that routing run K24 found.
      - high
      - After repair the stage times every endpoint again with the release's exceptions removed
        (setup +9.65 ps at SS and hold +2.42 ps at FF on the estimates, the release's own figures in
-       that session). A leaf takes at most four new registers and no more than its size's load.
+       that session, and in run K30c with up to eight new registers a leaf). A leaf takes at most
+       eight new registers and no more than its size's load.
        Release nets that the ECO taps are held, so only the new nets are buffered. Sign-off times
        every endpoint of the extracted layout.
      - Run K5 (every endpoint after repair), ``gms_mask`` sign-off (slack, clocks)

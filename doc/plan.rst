@@ -630,9 +630,14 @@ Clocks
 The mask registers are ungated configuration registers. Each hangs on a leaf buffer of ungated
 registers (``clk_leaf_*``) near its site that has room within the tree's group limits: at most 16
 registers within 10 um, and at most the load that the tree sized the buffer for (8 for ``BUFx2``,
-12 for ``BUFx3``). No leaf takes more than four new registers. None hangs on a clock gate. The
+12 for ``BUFx3``). No leaf takes more than eight new registers. None hangs on a clock gate. The
 H-tree's cells and wires are not changed, and a leaf buffer keeps its size. In run K4 the 72
-registers went to 31 leaves, the widest group spanning 9.8 um.
+registers went to 31 leaves, the widest group spanning 9.8 um. Few leaves by the input stage have
+room and free sites: with at most four new registers a leaf (K25), 13 of the 36 active masks found
+a leaf only by the configuration registers, 110 um from the sector multiplexer that they feed, and
+the repair buffered each of their nets. With at most eight (K30c), 34 lie within 43 um of the
+sector registers, and the repair adds 116 slew buffers where it added 185, with the leaves'
+clock slew unchanged (48.1 ps at SS at worst).
 
 Scan
 ~~~~

@@ -267,8 +267,11 @@ dict for {key iterms} $moved {
 # Choose leaf buffers for the new registers
 # The registers are ungated, so they hang on leaf buffers of ungated registers. A leaf takes
 # new registers up to a load that its size drove in the tree (8 for BUFx2, 12 for BUFx3,
-# 16 above), and all of its registers must stay within 10 um. No leaf takes more than four, so
-# that the new registers find free sites close to the old ones.
+# 16 above), and all of its registers must stay within 10 um. No leaf takes more than eight.
+# Few leaves by the input stage have room and free sites (run K30): with at most four a leaf,
+# 13 of the 36 active masks found a leaf only by the configuration registers, 110 um away, and
+# the repair buffered each of their nets; with at most eight, 34 are within 43 um of the sector
+# register, and the repair adds 116 slew buffers where it added 185.
 proc leaf_capacity {inst} {
     set master [[$inst getMaster] getName]
     set sinks [expr {[llength [[[$inst findITerm Y] getNet] getITerms]] - 1}]
@@ -281,7 +284,7 @@ proc leaf_capacity {inst} {
     }
     return [expr {max(0, $limit - $sinks)}]
 }
-set leaf_share 4
+set leaf_share 8
 proc sinks_centre {inst} {
     set x 0
     set y 0

@@ -12,8 +12,13 @@ def main():
     parser.add_argument("out")
     args = parser.parse_args()
 
+    # The SPEF escapes every character that its name grammar reserves, '.' among them, while the
+    # database escapes only brackets, so names are compared without their escapes.
+    def bare(name):
+        return name.replace("\\", "")
+
     with open(args.nets) as handle:
-        dropped_names = {line.strip() for line in handle if line.strip()}
+        dropped_names = {bare(line.strip()) for line in handle if line.strip()}
 
     # Map the dropped names to their indices
     indices = set()
@@ -29,9 +34,9 @@ def main():
                 section = "nets"
             if section == "map" and line.startswith("*") and " " in line:
                 index, name = line.split(None, 1)
-                if name.strip() in dropped_names:
+                if bare(name.strip()) in dropped_names:
                     indices.add(index)
-                    found.add(name.strip())
+                    found.add(bare(name.strip()))
             if line.startswith("*D_NET"):
                 skipping = line.split()[1] in indices
                 if skipping:
@@ -43,8 +48,14 @@ def main():
             if skipping and line.startswith("*END"):
                 skipping = False
 
-    # New nets have no parasitics yet, so only names already in the SPEF are expected
+    # New nets have no parasitics yet, and the supplies none in this SPEF. Any other listed net
+    # must be found, or the release's parasitics would stand for a net whose pins changed.
+    missing = sorted(name for name in dropped_names - found
+                     if not name.startswith("eco_mask_") and name not in ("VDD", "VSS"))
     print(f"spef_drop: {kept} nets kept, {dropped} dropped, {len(dropped_names) - len(found)} listed nets not in the SPEF")
+    if missing:
+        print(f"spef_drop: {len(missing)} changed release nets not found in the SPEF, first {missing[0]}", file=sys.stderr)
+        return 1
     if dropped != len(found):
         print("spef_drop: a listed net in the name map has no D_NET", file=sys.stderr)
         return 1

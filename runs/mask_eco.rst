@@ -259,6 +259,38 @@ cells. The plan's section on the ECO gives the method that came out of them.
        nets): none. 989 nets routed, 52 of them release nets routed again; every other net's
        wires unchanged; the final rule check over all 989 nets found no violation, and
        ``eco/cell_overlap.py`` no wire over a new cell's metal. No round stopped on DRT-1231.
+   * - K30a
+     - dev, 4 threads
+     - Insertion and repair on X4 with the active masks on leaves by the configuration's active
+       registers, each cell of the sector multiplexer at the mean of the active masks that it
+       reads, and each sector bit tapped through a buffer beside its register
+     - The leaves there had little room left after the pending masks: the active masks spread
+       over 118 x 93 um. 283 slew buffers on 110 nets, 28 hold buffers, 318 repair cells. The paths
+       from the sector registers through the multiplexer to the key registers, which now cross
+       the die twice, stood at -15.7 ps before repair.
+   * - K30b
+     - dev, 4 threads
+     - As K30a, with each active mask on a leaf that keeps the sum of its distances to the
+       pending masks and to the multiplexer least, and the multiplexer between the sector
+       registers and the key registers
+     - The active masks lay 35 to 115 um from the middle of that way. 231 slew buffers on 81 nets,
+       24 hold buffers, 258 repair cells.
+   * - K30c
+     - dev, 4 threads
+     - K25's insertion with at most eight new registers on a leaf in place of four
+     - 34 of the 36 active masks within 43 um of the sector registers (K25: 23 within 42 um and 13
+       at 112 to 128 um, by the configuration registers). 116 slew buffers on 49 nets (K25: 185
+       on 72), 27 hold buffers, 144 repair cells: 643 new cells and 860 nets to route. New paths
+       +312.5/+8.05 ps, every endpoint +9.65/+2.42 ps. Worst clock slew at a leaf's sinks
+       48.1 ps at SS on placement estimates (K25: 49.6 ps).
+   * - K30d
+     - dev, 4 threads
+     - K30c's leaves with K30b's fixed place for the multiplexer and buffered sector taps
+     - 169 slew buffers on 66 nets, 24 hold buffers, 194 repair cells.
+   * - K30e
+     - dev, 4 threads
+     - K25's insertion with at most six new registers on a leaf
+     - 142 slew buffers on 57 nets, 28 hold buffers, 170 repair cells: 669 new cells.
 
 Routing
 -------
@@ -457,3 +489,29 @@ more, not fewer; so did active masks on the ungated leaves by the pending masks,
 started there (291 slew buffers on 101 nets, 325 repair cells in all), since the sector
 multiplexer's inputs and the 117 key gates then pull the logic apart. None of the three is in the
 flow.
+
+Cells added (K30, K31)
+----------------------
+
+The repair's buffers on K25's insertion (OpenROAD on ``7_2_repair.odb``, tracing each buffer back
+to the cell that drives its chain): 81 on the nets of 34 pending masks, 59 on those of 20 active
+masks, 45 on 19 nets of the new logic (the commit enable to the 36 active masks, the three masked
+bits to the 117 key gates, and the data multiplexers of the mask registers that those nets reach).
+Thirteen active masks stood 112 to 128 um from the sector registers, on leaves by the
+configuration registers, because the leaves near the input stage that had room and free sites
+had taken four new registers each. Their nets crossed the die from the pending masks and back to
+the multiplexer.
+
+Trials K30a and K30b moved the active masks, and K30a the multiplexer too, towards the
+configuration registers; both gave more buffers, since the leaves there had no more room than by
+the input stage and the masks spread further. K30c kept K25's method and let a leaf take up to
+eight new registers within the same group limits (16 registers within 10 um, and the load that
+the tree sized the leaf for): 144 repair cells and 643 new cells. Fixing the multiplexer's place
+(K30d) or a limit of six (K30e) gave more. K30c's limit is the one in the flow.
+
+K30c's repair session warned that two changed scan nets kept release 1.2's parasitics
+(STA-1651): ``eco/spef_drop.py`` compared the database's names with the SPEF's, which escapes
+the dot in ``g_unit\[0\]\.u_merge`` as well as the brackets, so it left those two nets in
+``unchanged.spef``. It now compares names without their escapes and fails when a changed release
+net is not found; on K30c's list it drops 217 nets where it dropped 215, and with an unknown net
+added to the list it failed, as it must. K25's list had no such net.
