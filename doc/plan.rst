@@ -576,8 +576,11 @@ The synthesis of the patched RTL (run K0, ``make mask-synth``) has 706 more cell
 multiplexer, though it spends a gate on each key register where synthesis folds the mask into the
 quality cut. Repair adds buffers for slew and hold: 78 and 30 in run K5, which makes 607 cells.
 Since the insertion keeps every new cell's M2 clear of the release's wires and room for via pads
-at its pins (runs K17 to K25), the cells stand farther from what they join, and repair adds 185
-and 28, which makes 712 (K25 on X3, the same on X4): over the goal below, which stays open.
+at its pins (runs K17 to K25), the cells stand farther from what they join, and repair added 185
+and 28, which made 712 (K25 on X3, the same on X4), over the goal below. Most of those slew
+buffers lay on the nets of active masks that found a leaf only by the configuration registers.
+With up to eight new registers a leaf (see Clocks) the repair adds 116 and 28, which makes 643
+(K30c, K31), and sign-off counts 643 cells added (W16).
 The ECO's targets follow from the synthesized size:
 
 .. list-table::

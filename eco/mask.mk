@@ -133,6 +133,17 @@ $(MASK)/6_final.odb: $(MASK)/5_eco.odb $(call stamp,mask_finish,flow/finish.tcl 
 mask-views: $(MASK)/6_final.odb
 	$(MAKE) --no-print-directory BUILD=$(MASK) -o $(MASK)/6_final.odb views
 
+# Worst setup path at SS and hold path at FF through the ECO's cells, on the finished layout
+.PHONY: mask-paths
+
+mask-paths: $(MASK)/reports/mask_paths_ss.rpt $(MASK)/reports/mask_paths_ff.rpt
+
+$(MASK)/reports/mask_paths_%.rpt: $(MASK)/6_final.odb eco/mask_paths.tcl
+	mkdir -p $(MASK)/logs $(MASK)/reports
+	set -o pipefail; BUILD_DIR=$(CURDIR)/$(MASK) MASK_DIR=$(CURDIR)/$(MASK) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+		MASK_PATH_CORNER=$$(echo $* | tr a-z A-Z) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) eco/mask_paths.tcl \
+		2>&1 | tee $(MASK)/logs/mask_paths_$*.log
+
 # Sign-off of the ECO, then the project checks and the views check on its database and views
 mask-signoff: $(MASK)/6_final.odb mask-views
 	status=0; \

@@ -291,6 +291,16 @@ cells. The plan's section on the ECO gives the method that came out of them.
      - dev, 4 threads
      - K25's insertion with at most six new registers on a leaf
      - 142 slew buffers on 57 nets, 28 hold buffers, 170 repair cells: 669 new cells.
+   * - K31
+     - 3d898c9, 8 threads, as ``make build/mask/5_eco.odb`` runs it
+     - K30c's insertion, repair with the corrected ``unchanged.spef``, and the routing step of K29
+     - Repair as in K30c: 116 slew buffers, 28 hold buffers, 643 new cells, 860 nets to route, new
+       paths +312.5/+8.05 ps. Routing passed in three rounds and 65 minutes (04:07 to 05:12).
+       Round 1 (860 nets): 57 faults with a routed net, 17 held nets to route again, 13 that the
+       router routed again itself. Round 2 (39 nets): 2 faults, 1 held net. Round 3 (3 nets): none.
+       890 nets routed, 30 of them release nets routed again; every other net's wires unchanged;
+       the final rule check found no violation, and ``eco/cell_overlap.py`` no wire over a new
+       cell's metal.
 
 Routing
 -------
@@ -515,3 +525,39 @@ the dot in ``g_unit\[0\]\.u_merge`` as well as the brackets, so it left those tw
 ``unchanged.spef``. It now compares names without their escapes and fails when a changed release
 net is not found; on K30c's list it drops 217 nets where it dropped 215, and with an unknown net
 added to the list it failed, as it must. K25's list had no such net.
+
+Sign-off of K31 (W16)
+---------------------
+
+K31's layout was finished by ``make mask-views`` (``eco``'s finishing stage: setup +5.52 ps at SS,
+hold +2.58 ps at FF on the extracted routes). A first start, ``make -o build/mask/5_eco.odb
+mask-views``, finished nothing: with ``5_eco.odb`` taken as old, make found K29's
+``6_final.odb`` up to date, and the sign-off that followed on it was stopped after seven minutes.
+
+Run W16 is ``signoff run signoff/gms_mask.toml -j 8`` on K31's layout in its own output folder,
+with ``signoff/pending`` empty, from 05:34 to 06:03. Its console is ``runs/mask/w16_console.txt``::
+
+   SIGNOFF FAIL gms_mask (not signed off): 29 passed; failed: record; not applicable: antenna,
+   rebuilt, levels, faults
+
+Only the record failed, since no run has recorded ``gms_mask``'s figures yet; ``make signoff``
+runs its sign-off with ``--record``. Goals: cells added 643 (at most 706), moved 0, nets rerouted
+890 (at most 1,000), and the bench's 44 cycles of latency and 25 cycles a crossing. Setup +5.52 ps
+at SS and hold +2.58 ps at FF in the functional mode, 29.39 mW, IR drop 1.35%, clock skew 55.4 ps,
+clock slew 43.1 ps, port skew 29.5 ps, cell area 8,864.5 um2, wire length 403,125 um. Routing,
+LVS and DRC on the default 41 windows found no fault. Mutants 90% (27 of 30), with the same
+survivors as W15: 9, 16, 23 and 94.
+
+``make mask-paths`` (``eco/mask_paths.tcl``, one corner a session on the extracted layout) gives
+the worst paths through the ECO's 643 cells: setup +243.51 ps at SS, from
+``u_input/sector_count[3]`` through the commit enable and its buffers to
+``active_mask_overlap[5]``, and hold +21.22 ps at FF. With a name that is not in the layout added
+to the cell list it stopped with an error, as it must.
+
+.. image:: mask/k31_layout.png
+   :width: 480
+
+K31's cells as routed (``eco/mask_image.py`` on its final DEF): the ECO's registers in blue and
+its other cells in red, each grown by 1 um, the release's cells in grey. The pending masks stand
+between the south-east SRAMs, the active masks in the south-west by the input stage, and the
+repair's buffers along the south edge between them.
