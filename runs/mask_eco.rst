@@ -548,6 +548,18 @@ clock slew 43.1 ps, port skew 29.5 ps, cell area 8,864.5 um2, wire length 403,12
 LVS and DRC on the default 41 windows found no fault. Mutants 90% (27 of 30), with the same
 survivors as W15: 9, 16, 23 and 94.
 
+W16's worst setup path is release 1.2's own, from ``half[234]`` to ``merged[145]`` in
+``u_merge_sched``, which the ECO does not touch: +5.52 ps against +9.65 ps in release 1.2 (W15 on
+K29: +6.59 ps). Every net on it carries 1 to 2% more capacitance in the ECO's extraction. Compared
+net by net (a script over the two SPEFs, not kept in the flow), 19,888 of the 61,750 nets that
+both layouts share differ in total capacitance, most by +0.5 to +3%. Release 1.2's own database,
+extracted again in a fresh session, gives its SPEF exactly, and K31's insertion alone (the
+changed nets' wires cleared, no new wire) moves 5,846 nets, most of them down. The change
+therefore comes with the new and rerouted wires. How it reaches nets that have no coupling
+capacitor to a routed net was not found: ``clk_feed_out``, at the root of the H-tree, gains 2.6%
+in its capacitances to ground alone. Sign-off's parasitics equal the finishing stage's on that
+net.
+
 ``make mask-paths`` (``eco/mask_paths.tcl``, one corner a session on the extracted layout) gives
 the worst paths through the ECO's 643 cells: setup +243.51 ps at SS, from
 ``u_input/sector_count[3]`` through the commit enable and its buffers to

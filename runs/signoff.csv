@@ -17,3 +17,21 @@ gms,setup_slack_ns,0.009647
 gms,synth_cells,64227
 gms,timed_endpoints,45353
 gms,wire_length_um,381525
+gms_mask,bench_crossing_cycles,25
+gms_mask,bench_latency_cycles,44
+gms_mask,bench_traffic_end_ns,21903
+gms_mask,bench_traffic_start_ns,17880
+gms_mask,cell_area_um2,8864.48
+gms_mask,core_area_um2,18397.4
+gms_mask,die_area_um2,18695.8
+gms_mask,die_aspect,1.4
+gms_mask,excepted_endpoints,240
+gms_mask,exceptions,12
+gms_mask,hold_slack_ns,0.002579
+gms_mask,max_delays_ns,0.998
+gms_mask,period_ns,0.998
+gms_mask,power_mw,29.3899
+gms_mask,setup_slack_ns,0.005518
+gms_mask,synth_cells,66004
+gms_mask,timed_endpoints,45641
+gms_mask,wire_length_um,403125
