@@ -26,7 +26,7 @@ Times are those of X5's logs and output files.
      - Result
    * - Release 1.2: synthesis to views
      - 03:56 to 05:41
-     - The same layout as X3 and X4: X5's ``build/gms/6_final.def`` and ``6_final.v`` equal X4's
+     - The same layout as X4: X5's ``build/gms/6_final.def`` and ``6_final.v`` equal X4's
        byte for byte. Finishing stage: setup +9.65 ps at SS, hold +2.42 ps at FF.
    * - W17, then the project checks and the views check on release 1.2
      - 05:41 to about 06:50
@@ -196,8 +196,12 @@ equals K31's byte for byte, so the seeded draws ran on K31's layout in the worki
 (``eco/drc_draws.sh``, two at a time on 4 threads each, beside X5, with W16 as the default draw),
 from 06:11 until this record was written. Every draw that ran to its end passed, with no marker
 outside the stock classes. ``runs/mask/k31_drc_windows.txt``, written by ``eco/drc_windows.py``
-from those draws, lists each tile and the draws that checked it; the tiles that no draw reached
-are listed there as not checked.
+from the default draw and 17 seeded draws (seeds 1 to 10, 12, 13 and 41 to 45), lists each tile
+and the draws that checked it: 113 of the 120 tiles were checked, and seven were not: c00r00,
+c12r00, c13r00, c14r01, c15r01, c16r01 and c14r03. Seed 47's draw passed too, but
+``eco/drc_windows.py`` failed on it, since one of its windows touched two tiles (98.4% and
+31.1%) and the script does not guess; that draw is left out of the list. Seeds 11, 14 and 46
+were stopped early, since they added no unchecked tile.
 
 Files
 -----
