@@ -151,8 +151,12 @@ Mutant 9 (``first1`` in ``gms_sort9``) survived W18, as in W11, W15 and W16: sig
 proof did not finish within its time limit (README, Known weaknesses). The other survivors, 16,
 23 and 94, are release 1.2's.
 
-W19, ``signoff run signoff/gms_mask.toml --release -j 8`` on X5's build in the clone, with its own
-output folder, started at 08:12 when X5 ended; it was still running when this record was written.
+W19 is ``signoff run signoff/gms_mask.toml --release -j 8`` on X5's build in the clone, with its
+own output folder, from 08:12, when X5 ended, to 08:43. It ended in ``SIGNOFF PASS gms_mask: 29
+passed; not applicable: lock, antenna, rebuilt, levels, faults`` (console
+``runs/release/w19_console.txt``). Its record check compared the figures with those that W18 had
+just written, all 20 items within their bounds, and its other checks gave W18's verdicts. Its
+mutants: 93% (28 of 30), since sign-off's rule set mutant 9 aside in this run, and 95% (19 of 20).
 
 Project checks and views in X5
 ------------------------------
