@@ -100,7 +100,7 @@ Ports
    * - ``hclk``
      - in
      - 
-     - AHB-Lite clock, 5 ns, asynchronous to ``clk``
+     - AHB-Lite clock, 5 ns, asynchronous to ``clk``; may stop between transfers, outside a core reset
    * - ``hresetn``
      - in
      - hclk
@@ -169,7 +169,8 @@ a muon framing error, which sets ``STATUS.MU_FRAME``:
   progress is not affected.
 
 A dropped crossing still holds the block until edge 24, so the next ``mu_first`` can be accepted at edge
-25. ``mu_valid`` without ``mu_first`` outside a crossing's sectors is ignored and is not an error.
+25. ``mu_valid`` without ``mu_first`` outside a crossing's sectors is ignored and is not an error, and so is
+``mu_first`` without ``mu_valid``.
 
 Processing
 ----------
@@ -329,8 +330,8 @@ Writer
 ~~~~~~
 
 The writer accepts a crossing only as beats 0 to 20 in order with one ``calo_bx``. It waits for a beat 0
-after a reset and after each error, and ignores any other beat while it waits. While it takes a
-crossing, each of the following is a calorimeter framing error, which sets ``STATUS.CALO_FRAME``:
+after a reset, after beat 20 and after each error, and ignores any other beat while it waits. While it
+takes a crossing, each of the following is a calorimeter framing error, which sets ``STATUS.CALO_FRAME``:
 
 - a beat other than the next one in order, or one above 20. The beat is not written and the writer
   waits.
@@ -349,6 +350,8 @@ A crossing goes to slot ``calo_bx`` mod 4. For a beat sampled at edge *t*, the w
 - the flag is cleared at edge *w* + 200, where *w* is the write edge of the slot's beat 0, unless a later
   beat 0 of the slot came first. This ends a slot whose stream has stopped, so that a repeat of the
   bunch-crossing number 4,096 crossings later never finds stale sums.
+
+When a clear and a set of one flag fall on one edge, the clear wins.
 
 The muon reads the four banks twice. For muon *i* of a crossing with ``mu_first`` at edge 0 the reads
 are at edges 33 + 2 *i* and 34 + 2 *i*. Its sum counts when, just before each of these edges, the slot's
@@ -377,15 +380,17 @@ AHB-Lite slave
 The slave takes 32-bit transfers. A transfer starts when ``hsel``, ``hready`` and ``htrans[1]`` are high
 at an ``hclk`` edge. Its data phase gives OKAY with no wait state for the registers in the ``hclk``
 domain, and OKAY after wait states for registers and tables of the core domain, which are reached
-through the bridge (four wait states for a register). An ERROR response takes two cycles, the first with
+through the bridge (four wait states for a register and five for a table word, up to two more when
+the access follows another core access within two ``hclk`` cycles, and one more for a table word that
+meets a crossing's lookups). An ERROR response takes two cycles, the first with
 ``hreadyout`` low. ``hrdata`` is 0 in every cycle except the last cycle of an OKAY read. IDLE and BUSY
 transfers get OKAY with no wait state.
 
 A transfer gets ERROR, and changes nothing, when ``hsize`` is not 2 (word), when ``haddr[1:0]`` is not
 0, when the address is not in the map, on a write to a read-only register, and on an access to the core
 domain while ``BRIDGE.CORE_RESET`` is 1. When the core enters reset while a core access waits, the access
-gets ERROR, and a write may or may not have taken effect. Every core access is idempotent, so you can
-repeat it.
+gets ERROR, and a write may or may not have taken effect before the reset, and never takes effect
+after it. Every core access except a write to ``STATUS`` is idempotent, so you can repeat it.
 
 Register map
 ~~~~~~~~~~~~
@@ -444,12 +449,13 @@ Register map
      - RW
      - 0x00000000
      - [0] ``MU_FRAME``, [1] ``CALO_FRAME``: sticky, write 1 to clear; [8] ``MISS_CLEAR``: write 1 to
-       clear ``ISO_MISS``, reads 0
+       clear ``ISO_MISS``, reads 0. A framing error sampled at edge *n* sets its bit at edge *n* + 2.
    * - 0x124
      - ``ISO_MISS``
      - RO
      - 0x00000000
-     - [15:0] muons without isolation, saturating at 0xFFFF
+     - [15:0] muons without isolation, saturating at 0xFFFF. Muon *i* of a crossing counts at edge
+       39 + 2 *i*, with ``mu_first`` at edge 0.
    * - 0x12C
      - ``MASK_BARREL``
      - RW
@@ -543,8 +549,8 @@ Resets
    * - ``hresetn``
      - 2 cycles of ``hclk``
      - Resets the AHB slave and its half of the bridge. ``hreadyout`` is high and ``hresp`` OKAY during
-       the reset. A core access in progress is abandoned. The core domain and its configuration, the
-       sector masks included, are not affected.
+       the reset. A core access in progress is abandoned, and a write may or may not take effect. The
+       core domain and its configuration, the sector masks included, are not affected.
 
 ``rst_n`` is sampled by a two-stage synchronizer. If edge *E* is the first edge to sample ``rst_n`` high,
 a ``mu_first`` or calorimeter beat 0 sampled at edge *E* + 3 or later is taken, and one sampled at *E* + 2
@@ -552,7 +558,8 @@ or earlier is ignored. If edge *A* is the first edge to sample ``rst_n`` low, th
 edge *A* + 3, and ``gm_valid`` is low from cycle *A* + 4. The 16 cycles cover the synchronizer, the
 reset registers, and two ``hclk`` periods, so that the ``hclk`` domain sees every core reset.
 ``BRIDGE.CORE_RESET`` goes to 0 at most three ``hclk`` cycles after the core reset ends, and a core access
-whose address phase comes after that gets OKAY.
+whose address phase comes after that gets OKAY. It goes to 1 at most three ``hclk`` cycles after edge
+*A* + 3.
 
 ``hresetn`` is a timed input on ``hclk``. A transfer whose address phase is at the first ``hclk`` edge
 that samples ``hresetn`` high is served. When the bridge is still finishing a request abandoned by the
