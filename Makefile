@@ -128,20 +128,15 @@ flow-ci: synth check-constraints-bad floorplan place check-floorplan check-floor
 FLOW_CI ?= 0
 
 ci:
-	$(MAKE) BUILD=build/ci FLOW_CI=1 model-test cases bench mask-bench flow-ci
+	$(MAKE) BUILD=build/ci FLOW_CI=1 model-test cases bench flow-ci
 
-# Whole sign-off of the routed block, then the project checks, then the same for the sector mask ECO
-# The ECO's stages, which read only release 1.2's build, run beside release 1.2's sign-off and
-# checks, with their output in build/mask/logs/build.log. Every check runs, however many fail, and
-# the target fails if any did.
+# Whole sign-off of the routed block, then the project checks and the views check
+# Every check runs, however many fail, and the target fails if any did.
 signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds views
-	status=0; mkdir -p $(MASK)/logs; \
-	$(MAKE) --no-print-directory mask-views > $(MASK)/logs/build.log 2>&1 & eco=$$!; \
+	status=0; \
 	signoff run signoff/gms.toml -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) -k CHECK_DB=$(BUILD)/6_final.odb checks checks-bad || status=1; \
 	$(MAKE) check-views check-views-bad || status=1; \
-	wait $$eco || { status=1; echo "signoff: the ECO's stages failed, see $(MASK)/logs/build.log"; tail -40 $(MASK)/logs/build.log; }; \
-	$(MAKE) mask-signoff || status=1; \
 	exit $$status
 
 clean:
@@ -150,4 +145,3 @@ clean:
 include tb/bench.mk
 include scripts/checks.mk
 include flow/backend.mk
-include eco/mask.mk

@@ -38,7 +38,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=random", "+test=ties", "+test=geometry", "+test=commit",
-                 "+test=calo", "+test=ahb", "+test=resets", "+test=reset_sweep", "+test=bridge"]
+                 "+test=calo", "+test=ahb", "+test=resets", "+test=reset_sweep", "+test=bridge",
+                 "+test=mask", "+test=mask_traffic"]
   },
   "spec": "doc/interface.rst",
   "model": "model/gms_model.py",

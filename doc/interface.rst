@@ -346,7 +346,8 @@ A crossing goes to slot ``calo_bx`` mod 4. For a beat sampled at edge *t*, the w
 
 - a beat 0 sampled at edge *t* clears the flag and stores ``calo_bx`` at edge *t* + 1, one edge before
   its word is written;
-- an accepted beat 20 sets the flag at the edge that writes its word;
+- an accepted beat 20 sets the flag at the edge that writes its word, if that edge comes before edge
+  *w* + 200;
 - the flag is cleared at edge *w* + 200, where *w* is the write edge of the slot's beat 0, unless a later
   beat 0 of the slot came first. This ends a slot whose stream has stopped, so that a repeat of the
   bunch-crossing number 4,096 crossings later never finds stale sums.

@@ -6,7 +6,7 @@ import os
 import random
 import shutil
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gms_model as m  # noqa: E402
@@ -497,7 +497,7 @@ class Walk:
     def core_write(self, op, begin, end):
         registers = self.registers
         address = op.address
-        if address in m.CONFIG_MASKS:
+        if address in m.PENDING_REGISTERS:
             if self.open_commit and not getattr(self.open_commit, "polled", False):
                 raise CaseError(f"{self.s.name}: pending write at hclk {op.start} before the copy is known")
             if registers.commit_pending and self.crossings_between(begin, end):
@@ -1283,6 +1283,16 @@ def muon_probe(rng, eta=0, phi=0, sector=4, count=8):
     return sectors_from(rng, slots)
 
 
+LATE_BX = 0x7FF
+LATE_BEAT_SPACING = 12
+LATE_LAST_BEAT = 258
+
+
+def high_pt_candidate(rng, region):
+    """Realistic candidate of pT class 15, so that a crossing's lookups need at most 16 table words."""
+    return replace(realistic_candidate(rng, region), pt=rng.randint(120, 511))
+
+
 def case_calo(seed):
     s = Scenario("calo", seed)
     rng = s.rng
@@ -1401,7 +1411,53 @@ def case_calo(seed):
     s.write(m.ADDR_STATUS, 0x103)
     s.read(m.ADDR_STATUS, expect_data=0)
     s.read(m.ADDR_ISO_MISS, expect_data=0)
+
+    # S5: beat 20 after the slot time-out. Set both thresholds to 511, so that any sum that counts
+    # gives iso 11.
+    count = 4096 + 1
+    late = [traffic(rng, occupancy=1.0, maker=high_pt_candidate) for _ in range(count)]
+    late_config = m.Config(iso_thr=0x01FF01FF)
+    s.write(m.ADDR_ISO_THR, late_config.iso_thr)
+    commit(s)
+    s.load_tables(used_addresses(late, [late_config]) - s.eta_words.keys())
+
+    # Send beats 0 to 19 of crossing LATE_BX twelve cycles apart and beat 20 so late that its write
+    # comes after the slot's time-out edge. The stream then stays idle.
+    first = s.bus_free_core_edge() + 5
+    beat_zero = max(edge, first - LATE_LAST_BEAT - 3)
+    gaps = {beat: LATE_BEAT_SPACING - 1 for beat in range(1, 20)}
+    gaps[20] = LATE_LAST_BEAT - 19 * LATE_BEAT_SPACING - 1
+    s.calo_crossing(beat_zero, LATE_BX, realistic_grid(rng), gaps=gaps)
+    beat_edges = sorted(e for e in s.calo if e >= beat_zero)
+    timeout_edge = beat_zero + 2 + m.SLOT_TIMEOUT
+    last_write = beat_edges[-1] + 2
+    if beat_edges != [beat_zero + LATE_BEAT_SPACING * b for b in range(20)] + [beat_zero + LATE_LAST_BEAT]:
+        raise CaseError("calo: the late beats are not where S5 puts them")
+
+    # Run crossings every 25 cycles from just after that write until LATE_BX comes round again. The
+    # earlier sections need no guard, because their last beat 0 times out before the first crossing.
+    first = max(first, last_write + 1)
+    starts = [first + 25 * k for k in range(count)]
+    for k, sectors in enumerate(late):
+        s.crossing(starts[k], (LATE_BX + k) % 4096, sectors)
+    s.idle_until(hclk_edge_after(core_time(starts[-1] + 80)))
+    s.read(m.ADDR_STATUS, expect_data=0)
+    s.read(m.ADDR_ISO_MISS, expect_data=8 * count)
     s.finish()
+    print(f"  S5: beat 0 at edge {beat_zero}, time-out at {timeout_edge}, beat 20 written at {last_write}; "
+          f"crossings of bx {LATE_BX:#x} at {starts[0]} and {starts[-1]}", flush=True)
+
+    # Check that no muon of either crossing takes the late slot
+    outputs = [(crossing, results) for crossing, results in s.outputs if crossing.start >= starts[0]]
+    if len(outputs) != count:
+        raise CaseError(f"calo: {len(outputs)} S5 crossings with output, {count} sent")
+    for index in (0, count - 1):
+        crossing, results = outputs[index]
+        words = results[0].words
+        if crossing.bx != LATE_BX or crossing.start != starts[index]:
+            raise CaseError(f"calo: S5 crossing {index} is not the one of bx {LATE_BX:#x}")
+        if not all(word >> 44 & 1 and not word >> 34 & 3 for word in words):
+            raise CaseError(f"calo: crossing at {crossing.start} has a muon with isolation or an empty one")
     return s
 
 
@@ -1783,6 +1839,370 @@ def case_bridge(seed):
     return s
 
 
+# Sector mask
+
+PROBE_ETAS = (-250, -180, -110, -40, 30, 100, 170, 240)
+MASK_FIELDS = (0, 12, 24)
+
+
+def masked_set(word, base=None):
+    """Set whose bit 12 r + s of word masks sector s of region r."""
+    return replace(base or m.Config(), mask_barrel=word & 0xFFF, mask_overlap=(word >> 12) & 0xFFF,
+                   mask_endcap=(word >> 24) & 0xFFF)
+
+
+def unmasked(config):
+    return masked_set(0, config)
+
+
+def update_registers(s, config, pending, noise=None):
+    """Write the pending registers that differ from pending, or all of them when it is None."""
+    for address, (name, _) in m.PENDING_REGISTERS.items():
+        value = getattr(config, name)
+        if pending is not None and getattr(pending, name) == value:
+            continue
+        if noise is not None and address in m.SECTOR_MASKS:
+            value |= noise.getrandbits(20) << 12
+        s.write(address, value)
+    return config
+
+
+def probe_crossings(rng, spots):
+    """Crossings of up to eight candidates far apart in eta, so that each is sent unless its sector is masked."""
+    crossings = []
+    for first in range(0, len(spots), len(PROBE_ETAS)):
+        slots = {}
+        for (sector, region), eta in zip(spots[first:first + len(PROBE_ETAS)], PROBE_ETAS):
+            place(slots, sector, region, rng.randrange(3), pt=rng.randint(8, 130), quality=rng.randint(2, 15),
+                  eta=eta, phi=rng.randint(-20, 20), sign=rng.getrandbits(1), charge_valid=1)
+        crossings.append(sectors_from(rng, slots))
+    return crossings
+
+
+def sent_positions(sectors, config):
+    entries = m.crossing_entries(sectors, config)
+    return {e.position for e in m.best_eight(entries, m.cancel(entries, config))}
+
+
+def position(sector, region, index):
+    return sector << 4 | region << 2 | index
+
+
+def check_mask_case(label, config, sectors, kept=(), lost=()):
+    """Make sure that the mask keeps and drops the named candidates, against the same set unmasked."""
+    masked = sent_positions(sectors, config)
+    plain = sent_positions(sectors, unmasked(config))
+    for spot in kept:
+        if spot not in masked or spot in plain:
+            raise CaseError(f"mask: {label}: position {spot:#x} is not kept by the mask alone")
+    for spot in lost:
+        if spot in masked or spot not in plain:
+            raise CaseError(f"mask: {label}: position {spot:#x} is not dropped by the mask alone")
+
+
+def mask_directed(rng):
+    """Directed crossings, each with its set and the candidates that the mask keeps and drops."""
+    phis = local_phi_table()
+    cases = []
+
+    def put(slots, sector, region, index, sphi, **fields):
+        place(slots, sector, region, index, phi=phis[(region, sphi)], charge_valid=1, **fields)
+
+    # Barrel sector 11, overlap sector 0 and endcap sector 6 masked, each the winner of a duplicate
+    # pair, the first two in the wrap pair of sectors 11 and 0
+    slots = {}
+    put(slots, 11, 0, 1, 20, pt=80, quality=12, eta=20)
+    put(slots, 0, 0, 2, -26, pt=60, quality=10, eta=22)
+    put(slots, 0, 1, 0, -20, pt=90, quality=13, eta=100)
+    put(slots, 11, 1, 2, 26, pt=70, quality=9, eta=103)
+    put(slots, 6, 2, 1, 10, pt=120, quality=14, eta=-200)
+    put(slots, 7, 2, 0, -38, pt=100, quality=11, eta=-198)
+    put(slots, 5, 2, 2, 58, pt=50, quality=8, eta=-201)
+    cases.append(("wrap, one sector in each region", masked_set(1 << 11 | 1 << 12 | 1 << 30), slots,
+                  [position(0, 0, 2), position(11, 1, 2), position(7, 2, 0), position(5, 2, 2)],
+                  [position(11, 0, 1), position(0, 1, 0), position(6, 2, 1)]))
+
+    # Barrel sector 0, overlap sector 11 and endcap sectors 0 and 11, committed with a new minimum and
+    # window; sector 0 must be masked in its wrap pass too
+    slots = {}
+    put(slots, 0, 0, 0, -30, pt=70, quality=13, eta=-60)
+    put(slots, 11, 0, 0, 20, pt=40, quality=9, eta=-58)
+    put(slots, 11, 1, 1, 22, pt=110, quality=15, eta=90)
+    put(slots, 0, 1, 1, -24, pt=30, quality=8, eta=92)
+    put(slots, 0, 2, 0, 5, pt=95, quality=14, eta=180)
+    put(slots, 1, 2, 1, -43, pt=45, quality=9, eta=183)
+    put(slots, 11, 2, 2, 12, pt=85, quality=15, eta=-150)
+    put(slots, 10, 2, 0, 60, pt=35, quality=10, eta=-152)
+    config = masked_set(1 << 0 | 1 << 23 | 1 << 24 | 1 << 35, m.Config(qmin=2, cancel=0x0608))
+    cases.append(("wrap, both ends of each region", config, slots,
+                  [position(11, 0, 0), position(0, 1, 1), position(1, 2, 1), position(10, 2, 0)],
+                  [position(0, 0, 0), position(11, 1, 1), position(0, 2, 0), position(11, 2, 2)]))
+
+    # Masked winners inside a sector and in the middle of a chain across sectors
+    slots = {}
+    put(slots, 3, 0, 1, 0, pt=100, quality=14, eta=40)
+    put(slots, 3, 1, 2, 2, pt=60, quality=9, eta=42)
+    put(slots, 8, 2, 0, 5, pt=70, quality=15, eta=110)
+    put(slots, 8, 1, 0, 3, pt=65, quality=10, eta=112)
+    put(slots, 5, 0, 0, 0, pt=90, quality=12, eta=-100)
+    put(slots, 6, 0, 1, -48, pt=80, quality=12, eta=-100)
+    put(slots, 7, 0, 2, -96, pt=70, quality=12, eta=-100)
+    cases.append(("duplicates of masked winners", masked_set(1 << 3 | 1 << 6 | 1 << 32), slots,
+                  [position(3, 1, 2), position(8, 1, 0), position(7, 0, 2)],
+                  [position(3, 0, 1), position(8, 2, 0)]))
+
+    # Twelve candidates, the four best masked, so that the four lowest are sent
+    slots = {}
+    spots = rng.sample([(sector, region) for region in range(3) for sector in range(12)], 12)
+    for number, (sector, region) in enumerate(spots):
+        place(slots, sector, region, rng.randrange(3), pt=200 - 10 * number, quality=9, eta=-250 + 40 * number,
+              phi=rng.randint(-10, 10), charge_valid=1)
+    word = sum(1 << (12 * region + sector) for sector, region in spots[:4])
+    indexes = {key[:2]: key[2] for key in slots}
+    cases.append(("best four masked", masked_set(word), slots,
+                  [position(*spot, indexes[spot]) for spot in spots[8:]],
+                  [position(*spot, indexes[spot]) for spot in spots[:4]]))
+
+    result = []
+    for label, config, slots, kept, lost in cases:
+        sectors = sectors_from(rng, slots)
+        check_mask_case(label, config, sectors, kept, lost)
+        result.append((config, sectors))
+    return result
+
+
+def mask_patterns():
+    """Each bit of the position code and its complement, single bits at the ends of each field, all bits."""
+    patterns = []
+    for bit in range(6):
+        word = sum(1 << spot for spot in range(36) if spot >> bit & 1)
+        patterns += [word, word ^ (1 << 36) - 1]
+    patterns += [1 << (low + end) for low in MASK_FIELDS for end in (0, 11)]
+    patterns.append((1 << 36) - 1)
+    return patterns
+
+
+def commit_probe(rng, region_shift):
+    """Eight candidates in sectors that the two sweep masks split between them."""
+    slots = {}
+    for sector, eta in zip((0, 1, 2, 3, 5, 7, 8, 10), PROBE_ETAS):
+        place(slots, sector, (sector + region_shift) % 3, rng.randrange(3), pt=rng.randint(8, 130),
+              quality=rng.randint(2, 15), eta=eta, phi=rng.randint(-20, 20), charge_valid=1)
+    return sectors_from(rng, slots)
+
+
+def case_mask(seed):
+    s = Scenario("mask", seed)
+    rng = s.rng
+    start(s)
+    s.idle_until(20)
+
+    # Reset values, read-back, unused bits and the map around the masks
+    for address in m.SECTOR_MASKS:
+        s.read(address, expect_data=0)
+    for address in m.SECTOR_MASKS:
+        s.write(address, 0xFFFFFFFF)
+        s.read(address, expect_data=0xFFF)
+        pattern = rng.getrandbits(32)
+        s.write(address, pattern)
+        s.read(address, expect_data=pattern & 0xFFF)
+    for address in m.PENDING_REGISTERS:
+        s.read(address)
+    for address in (0x118, 0x11C, 0x128, 0x138, 0x13C):
+        s.write(address, 0xFFFFFFFF)
+        s.read(address)
+    for address in m.SECTOR_MASKS:
+        s.write(address + 2, 0xFFFFFFFF)
+        s.write(address, 0xFFFFFFFF, size=1)
+        s.read(address, size=0)
+    s.write(m.ADDR_CANCEL, 0x0A0B)
+    for address in m.PENDING_REGISTERS:
+        s.read(address)
+    pending = None
+
+    # Crossings: directed cases, then every pattern over probes of all 36 sectors, then all bits on
+    # a full crossing without calorimeter data
+    directed = mask_directed(rng)
+    patterns = mask_patterns()
+    probes = []
+    for word in patterns:
+        spots = [(sector, region) for region in range(3) for sector in range(12)]
+        rng.shuffle(spots)
+        probes += [(masked_set(word), sectors) for sectors in probe_crossings(rng, spots)]
+    full = traffic(rng, occupancy=0.9, duplicates=0.3)
+    if sent_positions(full, m.Config()) == set() or sent_positions(full, masked_set((1 << 36) - 1)):
+        raise CaseError("mask: the full crossing does not show the mask")
+    early = masked_set(0x50A * 0x001001001)
+    late = masked_set(0x0A5 * 0x001001001)
+    offsets = list(range(-4, 34))
+    sweep = [commit_probe(rng, number) for number in range(len(offsets))]
+    for sectors in sweep:
+        if sent_positions(sectors, early) & sent_positions(sectors, late):
+            raise CaseError("mask: a sweep probe is sent under both masks")
+    held = masked_set(rng.getrandbits(36))
+    written = masked_set(rng.getrandbits(36))
+    spots = [(sector, region) for region in range(3) for sector in range(12)]
+    resets = probe_crossings(rng, spots)
+    configs = [m.Config()] + [c for c, _ in directed] + [early, late]
+    everything = [x for _, x in directed + probes] + sweep + resets
+    s.load_tables(used_addresses(everything, configs))
+    print(f"  mask: {len(directed)} directed crossings, {len(patterns)} patterns over {len(probes)} probes, "
+          f"commit at {len(offsets)} offsets", flush=True)
+
+    edge = s.bus_free_core_edge() + 20
+    bx = 700
+    current = m.Config()
+    for config, sectors in directed + probes + [(masked_set((1 << 36) - 1), full)]:
+        if config != current:
+            s.idle_until(hclk_edge_after(core_time(edge + 60)))
+            pending = update_registers(s, config, pending, noise=rng)
+            commit(s)
+            edge = s.bus_free_core_edge() + 5
+            current = config
+        s.crossing(edge, bx, sectors)
+        if sectors is not full:
+            s.calo_crossing(edge - 20, bx, realistic_grid(rng))
+        edge += 25
+        bx += 1
+    s.idle_until(hclk_edge_after(core_time(edge + 80)))
+    s.read(m.ADDR_ISO_MISS, expect_data=0)
+
+    # Commit at each core cycle from 4 before to 33 after the COMMIT address phase. A crossing between
+    # the mask writes and the commit must keep the old mask.
+    pending = update_registers(s, early, pending)
+    commit(s)
+    edge = s.bus_free_core_edge() + 5
+    for sectors in sweep[:2]:
+        s.crossing(edge, bx, sectors)
+        s.calo_crossing(edge - 20, bx, realistic_grid(rng))
+        edge += 25
+        bx += 1
+    s.idle_until(hclk_edge_after(core_time(edge + 40)))
+    for number, offset in enumerate(offsets):
+        new = late if number % 2 == 0 else early
+        pending = update_registers(s, new, pending, noise=rng)
+        quiet = max(edge, s.bus_free_core_edge() + 2)
+        s.crossing(quiet, bx, sweep[number])
+        s.calo_crossing(quiet - 20, bx, realistic_grid(rng))
+        at = hclk_edge_after(core_time(quiet + 30))
+        first = core_edge_after(hclk_time(at)) + offset
+        starts = [first + 25 * k for k in range(3)]
+        commit(s, at=at, race=int(racing(starts, at)))
+        for k, start_edge in enumerate(starts):
+            crossing_bx = (bx + 1 + k) % 4096
+            s.crossing(start_edge, crossing_bx, sweep[(number + 1 + k) % len(sweep)])
+            s.calo_crossing(start_edge - 20, crossing_bx, realistic_grid(rng))
+        bx += 4
+        s.poll(m.ADDR_COMMIT, 0, tries=3)
+        edge = starts[-1] + 25
+    s.idle_until(hclk_edge_after(core_time(edge + 80)))
+
+    # rst_n clears the active masks and the pending ones written after the last commit
+    pending = update_registers(s, held, pending)
+    commit(s)
+    edge = s.bus_free_core_edge() + 5
+    for sectors in resets[:2]:
+        s.crossing(edge, bx, sectors)
+        s.calo_crossing(edge - 20, bx, realistic_grid(rng))
+        edge += 25
+        bx += 1
+    s.idle_until(hclk_edge_after(core_time(edge)))
+    pending = update_registers(s, written, pending)
+    low = max(edge + 40, s.bus_free_core_edge() + 10)
+    s.idle_until(hclk_edge_after(core_time(low + 20)))
+    release = s.core_reset(low, 16)
+    s.read(m.ADDR_BRIDGE, at=max(s.cursor_max, hclk_edge_after(core_time(release + 3) + 25)))
+    for address in m.SECTOR_MASKS:
+        s.read(address, expect_resp=RESP_OKAY, expect_data=0)
+    pending = m.Config()
+    edge = s.bus_free_core_edge() + 5
+    for sectors in resets[2:4]:
+        s.crossing(edge, bx, sectors)
+        s.calo_crossing(edge - 20, bx, realistic_grid(rng))
+        edge += 25
+        bx += 1
+    s.idle_until(hclk_edge_after(core_time(edge + 40)))
+    commit(s)
+    edge = s.bus_free_core_edge() + 5
+    s.crossing(edge, bx, resets[4])
+    s.calo_crossing(edge - 20, bx, realistic_grid(rng))
+    edge += 25
+    bx += 1
+
+    # hresetn leaves both sets: the masks read back and still apply
+    s.idle_until(hclk_edge_after(core_time(edge + 40)))
+    pending = update_registers(s, held, pending)
+    commit(s)
+    edge = s.bus_free_core_edge() + 5
+    s.crossing(edge, bx, resets[0])
+    s.calo_crossing(edge - 20, bx, realistic_grid(rng))
+    bx += 1
+    pulse = hclk_edge_after(core_time(edge + 10))
+    s.idle_until(pulse)
+    s.hreset(pulse, 2)
+    for number, (address, (name, _)) in enumerate(m.SECTOR_MASKS.items()):
+        s.read(address, at=pulse + 2 if number == 0 else None, expect_data=getattr(held, name))
+    s.read(m.ADDR_COMMIT, expect_data=0)
+    edge = s.bus_free_core_edge() + 5
+    for sectors in resets[1:3]:
+        s.crossing(edge, bx, sectors)
+        s.calo_crossing(edge - 20, bx, realistic_grid(rng))
+        edge += 25
+        bx += 1
+    s.idle_until(hclk_edge_after(core_time(edge + 80)))
+    s.read(m.ADDR_STATUS, expect_data=0)
+    s.read(m.ADDR_ISO_MISS, expect_data=0)
+    s.finish()
+    return s
+
+
+def case_mask_traffic(seed):
+    s = Scenario("mask_traffic", seed)
+    rng = s.rng
+    s.junk = 4
+    start(s)
+    crossings = [traffic(rng, occupancy=0.3, duplicates=0.3) for _ in range(160)]
+    base = m.Config(qmin=2, iso_thr=0x000E0006, cancel=0x0000040A)
+    first_set = masked_set(1 << 0 | 1 << 11 | 1 << 17 | 1 << 18 | 1 << 24 | 1 << 33, base)
+    second_set = masked_set(1 << 4 | 1 << 12 | 1 << 23 | 1 << 29 | 1 << 35, base)
+    s.idle_until(20)
+    update_registers(s, first_set, None)
+    commit(s)
+    s.load_tables(used_addresses(crossings, [first_set, second_set]))
+    first = s.bus_free_core_edge() + 40
+    s.idle_until(hclk_edge_after(core_time(first)) + 2)
+    bx = rng.randrange(4096)
+    starts = []
+    for index, sectors in enumerate(crossings):
+        edge = first + 25 * index
+        s.crossing(edge, (bx + index) % 4096, sectors)
+        s.calo_crossing(edge - 30, (bx + index) % 4096, realistic_grid(rng))
+        starts.append(edge)
+    for label, config in (("first", first_set), ("second", second_set)):
+        dropped = sum(len(sent_positions(x, unmasked(config)) - sent_positions(x, config)) for x in crossings)
+        if dropped == 0:
+            raise CaseError(f"mask_traffic: the {label} mask changes no output")
+        print(f"  {label} mask: {dropped} muons of the unmasked traffic are not sent", flush=True)
+
+    # Keep the bus busy during traffic, then commit the second mask while crossings arrive every 25 cycles
+    hedge = hclk_edge_after(core_time(first))
+    for step in range(20):
+        s.read(rng.choice((m.ADDR_ID, m.ADDR_QMIN, m.ADDR_MASK_BARREL, m.ADDR_MASK_OVERLAP, m.ADDR_MASK_ENDCAP)),
+               at=max(s.cursor_max, hedge + 20 * step))
+    update_registers(s, second_set, first_set)
+    at = s.cursor_max + 40
+    commit(s, at=at, race=int(racing(starts, at)))
+    s.poll(m.ADDR_COMMIT, 0, tries=3)
+    if hclk_time(s.cursor_max) > core_time(starts[-1]):
+        raise CaseError("mask_traffic: the bus schedule outlasts the traffic")
+    s.idle_until(hclk_edge_after(core_time(starts[-1] + 80)))
+    s.read(m.ADDR_STATUS, expect_data=0)
+    s.read(m.ADDR_ISO_MISS, expect_data=0)
+    s.sustained = (1, len(crossings) - 1)
+    s.finish()
+    return s
+
+
 CASES = {
     "workload": (case_workload, 1),
     "random": (case_random, 2),
@@ -1794,6 +2214,8 @@ CASES = {
     "reset_sweep": (case_reset_sweep, 8),
     "ahb": (case_ahb, 9),
     "bridge": (case_bridge, 10),
+    "mask": (case_mask, 11),
+    "mask_traffic": (case_mask_traffic, 12),
 }
 
 

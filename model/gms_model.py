@@ -31,6 +31,9 @@ ADDR_CANCEL = 0x110
 ADDR_COMMIT = 0x114
 ADDR_STATUS = 0x120
 ADDR_ISO_MISS = 0x124
+ADDR_MASK_BARREL = 0x12C
+ADDR_MASK_OVERLAP = 0x130
+ADDR_MASK_ENDCAP = 0x134
 ADDR_ETA_TABLE = 0x400
 ADDR_PHI_TABLE = 0x800
 
@@ -104,6 +107,9 @@ class Config:
     qmin: int = 0x00000000
     iso_thr: int = 0x00280014
     cancel: int = 0x00000408
+    mask_barrel: int = 0x00000000
+    mask_overlap: int = 0x00000000
+    mask_endcap: int = 0x00000000
 
     def remap(self, quality):
         word = self.qremap_lo if quality < 8 else self.qremap_hi
@@ -129,6 +135,10 @@ class Config:
     def cancel_phi(self):
         return (self.cancel >> 8) & 0x3F
 
+    def masked(self, sector, region):
+        word = (self.mask_barrel, self.mask_overlap, self.mask_endcap)[region]
+        return (word >> sector) & 1
+
 
 CONFIG_MASKS = {
     ADDR_QREMAP_LO: ("qremap_lo", 0xFFFFFFFF),
@@ -138,16 +148,24 @@ CONFIG_MASKS = {
     ADDR_CANCEL: ("cancel", 0x00003F3F),
 }
 
+SECTOR_MASKS = {
+    ADDR_MASK_BARREL: ("mask_barrel", 0x00000FFF),
+    ADDR_MASK_OVERLAP: ("mask_overlap", 0x00000FFF),
+    ADDR_MASK_ENDCAP: ("mask_endcap", 0x00000FFF),
+}
+
+PENDING_REGISTERS = {**CONFIG_MASKS, **SECTOR_MASKS}
+
 
 def config_write(config, address, data):
-    name, mask = CONFIG_MASKS[address]
+    name, mask = PENDING_REGISTERS[address]
     values = dict(config.__dict__)
     values[name] = data & mask
     return Config(**values)
 
 
 def config_read(config, address):
-    name, _ = CONFIG_MASKS[address]
+    name, _ = PENDING_REGISTERS[address]
     return getattr(config, name)
 
 
@@ -194,8 +212,9 @@ def crossing_entries(sectors, config):
         for region in range(REGIONS):
             for index, word in enumerate(unpack_sector(sectors[sector][region])):
                 candidate = Candidate.unpack(word)
-                entries.append(Entry(sector, region, index, word, candidate,
-                                     sort_key(candidate, config),
+                # Empty every candidate of a masked sector
+                key = 0 if config.masked(sector, region) else sort_key(candidate, config)
+                entries.append(Entry(sector, region, index, word, candidate, key,
                                      config.remap(candidate.quality),
                                      scaled_phi(region, candidate.phi)))
     return entries
@@ -497,6 +516,9 @@ class CoreTimeline:
             due = events.pop(edge, [])
             sets = {a[1] for a in due if a[0] == "set"}
             clears = {a[1] for a in due if a[0] == "store"}
+
+            # Drop a set that comes at or after the slot's time-out edge
+            sets = {slot for slot in sets if timeout[slot] is not None and edge < timeout[slot]}
             for slot in range(SLOTS):
                 if timeout[slot] == edge:
                     clears.add(slot)
@@ -628,7 +650,7 @@ class Registers:
     def domain(address):
         if address in (ADDR_ID, ADDR_BRIDGE):
             return "hclk"
-        if address in CONFIG_MASKS or address in (ADDR_COMMIT, ADDR_STATUS, ADDR_ISO_MISS):
+        if address in PENDING_REGISTERS or address in (ADDR_COMMIT, ADDR_STATUS, ADDR_ISO_MISS):
             return "core"
         if ADDR_ETA_TABLE <= address < ADDR_PHI_TABLE + 0x400:
             return "core"
@@ -662,7 +684,7 @@ class Registers:
             return ID_VALUE
         if address == ADDR_BRIDGE:
             return self.core_reset
-        if address in CONFIG_MASKS:
+        if address in PENDING_REGISTERS:
             return config_read(self.pending, address)
         if address == ADDR_COMMIT:
             return self.commit_pending
@@ -677,7 +699,7 @@ class Registers:
         return word
 
     def write(self, address, data):
-        if address in CONFIG_MASKS:
+        if address in PENDING_REGISTERS:
             self.pending = config_write(self.pending, address, data)
         elif address == ADDR_COMMIT:
             if data & 1:

@@ -187,6 +187,46 @@ class CaloTiming(unittest.TestCase):
         self.assertEqual(self.run_offset(-11), [False] + [True] * 7)
 
 
+class CaloTimeout(unittest.TestCase):
+
+    def flags(self, last_beat_edge):
+        """Flag of slot 2 after each edge, for beats 0 to 19 of bx 6 from edge 40 and beat 20 at last_beat_edge."""
+        calo_rows = {40 + beat: m.CaloRow(1, beat, 6, 0) for beat in range(20)}
+        calo_rows[last_beat_edge] = m.CaloRow(1, 20, 6, 0)
+        timeline = m.CoreTimeline(400, {}, calo_rows, {0: 0, 20: 1})
+        return [timeline.flag[edge][2] for edge in range(600)]
+
+    def test_set_before_the_timeout_counts(self):
+        # Beat 0 is written at 42 (w) and times out at 242. Beat 20 at 239 sets the flag at 241, edge w + 199.
+        flags = self.flags(239)
+        self.assertEqual(flags[240], 0)
+        self.assertEqual(flags[241], 1)
+        self.assertEqual(flags[242], 0)
+
+    def test_set_at_the_timeout_is_dropped(self):
+        # Beat 20 at 240 would set the flag at 242, the edge of the time-out clear
+        flags = self.flags(240)
+        self.assertEqual(flags[41:600], [0] * 559)
+
+    def test_late_set_is_dropped(self):
+        # Beat 20 at 298 is written at 300, 58 edges after the time-out
+        flags = self.flags(298)
+        self.assertEqual(flags[41:600], [0] * 559)
+
+    def test_late_set_leaves_no_sums(self):
+        # A muon crossing of bx 6 after the late write finds the slot empty
+        mu_rows = {}
+        candidate = m.Candidate(pt=9, quality=5, eta=0, phi=0)
+        for sector in range(12):
+            mu_rows[310 + sector] = m.MuRow(1, int(sector == 0), 6, m.pack_sector([candidate] * 3), 0, 0)
+        calo_rows = {40 + beat: m.CaloRow(1, beat, 6, 0) for beat in range(20)}
+        calo_rows[298] = m.CaloRow(1, 20, 6, 0)
+        timeline = m.CoreTimeline(400, mu_rows, calo_rows, {0: 0, 20: 1})
+        source = timeline.iso_source(timeline.crossings[0])
+        self.assertEqual([source(i) for i in range(8)], [None] * 8)
+        self.assertEqual(timeline.snapshots, [])
+
+
 class Framing(unittest.TestCase):
 
     def test_reset_release_and_errors(self):
@@ -220,6 +260,65 @@ class Registers(unittest.TestCase):
         registers.core_reset = 1
         self.assertEqual(registers.access(m.ADDR_QMIN, 2, 0), (m.ERROR, 0))
         self.assertEqual(registers.access(m.ADDR_BRIDGE, 2, 0), (m.OKAY, 1))
+
+
+class SectorMask(unittest.TestCase):
+
+    def test_masked_sector_gives_empty_keys(self):
+        candidate = m.Candidate(pt=100, quality=5)
+        sectors = crossing_with({(4, 1, 1): candidate, (4, 0, 1): candidate})
+        config = m.Config(mask_overlap=1 << 4)
+        keys = {(e.sector, e.region, e.index): e.key for e in m.crossing_entries(sectors, config)}
+        self.assertEqual(keys[(4, 1, 1)], 0)
+        self.assertEqual(keys[(4, 0, 1)], 5 << 9 | 100)
+
+    def test_masked_winner_cancels_nothing(self):
+        # The overlap candidate wins on pT; masked, it leaves the barrel one alone
+        barrel = m.Candidate(pt=50, quality=8, eta=10, phi=5)
+        overlap = m.Candidate(pt=60, quality=8, eta=12, phi=56)
+        sectors = crossing_with({(3, 0, 0): barrel, (3, 1, 2): overlap})
+        config = m.Config(mask_overlap=1 << 3)
+        entries = m.crossing_entries(sectors, config)
+        self.assertEqual(m.cancel(entries, config), set())
+        self.assertEqual([e.position for e in m.best_eight(entries, set())], [3 << 4])
+
+    def test_wrap_pair_uses_bit_0(self):
+        # Sector 0 wins the tie against sector 11 by position; either mask bit leaves the other kept
+        late = m.Candidate(pt=40, quality=9, eta=-3, phi=20)
+        early = m.Candidate(pt=40, quality=9, eta=-3, phi=-26)
+        sectors = crossing_with({(11, 0, 1): late, (0, 0, 2): early})
+        for word, kept in ((1 << 0, 11 << 4 | 1), (1 << 11, 2)):
+            config = m.Config(mask_barrel=word)
+            entries = m.crossing_entries(sectors, config)
+            dropped = m.cancel(entries, config)
+            self.assertEqual(dropped, set())
+            self.assertEqual([e.position for e in m.best_eight(entries, dropped)], [kept])
+
+    def test_all_bits_send_nothing(self):
+        candidate = m.Candidate(pt=30, quality=12, eta=40, phi=3)
+        placements = {(sector, region, 0): candidate for sector in range(12) for region in range(3)}
+        config = m.Config(mask_barrel=0xFFF, mask_overlap=0xFFF, mask_endcap=0xFFF)
+        eta_table, phi_table = flat_tables()
+        result = m.process_crossing(crossing_with(placements), config, eta_table, phi_table, lambda i: None)
+        self.assertEqual(result.words, [0] * 8)
+        self.assertEqual(result.misses, 0)
+
+    def test_mask_registers(self):
+        registers = m.Registers()
+        for address in (m.ADDR_MASK_BARREL, m.ADDR_MASK_OVERLAP, m.ADDR_MASK_ENDCAP):
+            self.assertEqual(registers.access(address, 2, 0), (m.OKAY, 0))
+        for address in (0x118, 0x11C, 0x128, 0x138):
+            self.assertEqual(registers.access(address, 2, 1, 1), (m.ERROR, 0))
+        self.assertEqual(registers.access(m.ADDR_MASK_OVERLAP, 2, 1, 0xFFFFF801), (m.OKAY, 0))
+        self.assertEqual(registers.access(m.ADDR_MASK_OVERLAP, 2, 0), (m.OKAY, 0x801))
+        self.assertEqual(registers.crossing_start().masked(11, m.OVERLAP), 0)
+        registers.access(m.ADDR_COMMIT, 2, 1, 1)
+        active = registers.crossing_start()
+        self.assertEqual([active.masked(s, m.OVERLAP) for s in (0, 1, 11)], [1, 0, 1])
+        self.assertEqual(active.masked(11, m.BARREL), 0)
+        registers.reset_core()
+        self.assertEqual(registers.access(m.ADDR_MASK_OVERLAP, 2, 0), (m.OKAY, 0))
+        self.assertEqual(registers.crossing_start().mask_overlap, 0)
 
 
 if __name__ == "__main__":

@@ -120,6 +120,7 @@ module gms #(
   wire [5:0] cfg_cancel_eta;
   wire [5:0] cfg_cancel_phi;
   wire [53:0] cfg_iso_thr;
+  wire [35:0] cfg_mask;
   wire core_done;
   wire [31:0] core_read_data;
   wire table_request;
@@ -164,6 +165,7 @@ gms_reset_sync u_reset_sync (
     .scan_en (scan_en),
     .cfg_qremap (cfg_qremap),
     .cfg_qmin (cfg_qmin),
+    .cfg_mask (cfg_mask),
     .frame_valid (frame_valid),
     .frame_sector (frame_sector),
     .frame_wrap (frame_wrap),
@@ -395,6 +397,7 @@ gms_reset_sync u_reset_sync (
     .cfg_cancel_eta (cfg_cancel_eta),
     .cfg_cancel_phi (cfg_cancel_phi),
     .cfg_iso_thr (cfg_iso_thr),
+    .cfg_mask (cfg_mask),
     .core_access (core_access),
     .core_write (core_write),
     .core_address (core_address),

@@ -43,11 +43,12 @@ module gms_ahb (
   wire select_id = (haddr[11:2] == 10'h000);
   wire select_bridge = (haddr[11:2] == 10'h001);
   wire select_config = (haddr[11:2] >= 10'h040) & (haddr[11:2] <= 10'h045);
+  wire select_mask = (haddr[11:2] >= 10'h04B) & (haddr[11:2] <= 10'h04D);
   wire select_status = (haddr[11:2] == 10'h048);
   wire select_iso_miss = (haddr[11:2] == 10'h049);
   wire select_table = (haddr[11:10] == 2'b01) | (haddr[11:10] == 2'b10);
   wire select_host = select_id | select_bridge;
-  wire select_core = select_config | select_status | select_iso_miss | select_table;
+  wire select_core = select_config | select_mask | select_status | select_iso_miss | select_table;
   wire read_only = select_host | select_iso_miss;
 
   wire refuse = ~word_size | ~aligned | ~(select_host | select_core) | (hwrite & read_only) | (select_core & core_reset);

@@ -164,9 +164,11 @@ module gms_calo_write (
 
       wire start = beat_start & (beat_bx[1:0] == slot);
       wire expire = (timer == 8'd1);
-      wire set = write_last & (write_address[6:5] == slot);
+      wire running = (timer != 8'd0);
+      wire set = write_last & (write_address[6:5] == slot) & running;
 
       // Clear on beat 0 or on timeout, which both win over the set by beat 20
+      // A beat 20 written after the timeout finds the timer at 0 and leaves the slot empty.
       always @(posedge clk) begin
         if (rst) begin
           flag <= 1'b0;

@@ -16,6 +16,7 @@ module gms_config (
   output wire [5:0]  cfg_cancel_eta,
   output wire [5:0]  cfg_cancel_phi,
   output wire [53:0] cfg_iso_thr,
+  output wire [35:0] cfg_mask,
 
   input  wire        core_access,
   input  wire        core_write,
@@ -48,6 +49,9 @@ module gms_config (
   wire select_commit = (core_address == 10'h045);
   wire select_status = (core_address == 10'h048);
   wire select_iso_miss = (core_address == 10'h049);
+  wire select_mask_barrel = (core_address == 10'h04B);
+  wire select_mask_overlap = (core_address == 10'h04C);
+  wire select_mask_endcap = (core_address == 10'h04D);
   wire select_table = core_address[9] ^ core_address[8];
 
   wire register_write = core_access & core_write & ~select_table;
@@ -58,6 +62,9 @@ module gms_config (
   wire write_cancel = register_write & select_cancel;
   wire write_commit = register_write & select_commit & core_write_data[0];
   wire write_status = register_write & select_status;
+  wire write_mask_barrel = register_write & select_mask_barrel;
+  wire write_mask_overlap = register_write & select_mask_overlap;
+  wire write_mask_endcap = register_write & select_mask_endcap;
 
   // Hold the pending set
   reg [63:0] pending_qremap;
@@ -67,6 +74,29 @@ module gms_config (
   reg [5:0]  pending_cancel_eta;
   reg [5:0]  pending_cancel_phi;
   reg        commit_pending;
+
+  // Hold the pending sector masks
+  reg [11:0] pending_mask_barrel;
+  reg [11:0] pending_mask_overlap;
+  reg [11:0] pending_mask_endcap;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      pending_mask_barrel <= 12'd0;
+      pending_mask_overlap <= 12'd0;
+      pending_mask_endcap <= 12'd0;
+    end else begin
+      if (write_mask_barrel) begin
+        pending_mask_barrel <= core_write_data[11:0];
+      end
+      if (write_mask_overlap) begin
+        pending_mask_overlap <= core_write_data[11:0];
+      end
+      if (write_mask_endcap) begin
+        pending_mask_endcap <= core_write_data[11:0];
+      end
+    end
+  end
 
   always @(posedge clk) begin
     if (rst) begin
@@ -117,6 +147,9 @@ module gms_config (
   reg [8:0]  active_thr1;
   reg [5:0]  active_cancel_eta;
   reg [5:0]  active_cancel_phi;
+  reg [11:0] active_mask_barrel;
+  reg [11:0] active_mask_overlap;
+  reg [11:0] active_mask_endcap;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -126,6 +159,9 @@ module gms_config (
       active_thr1 <= THR1_RESET;
       active_cancel_eta <= CANCEL_ETA_RESET;
       active_cancel_phi <= CANCEL_PHI_RESET;
+      active_mask_barrel <= 12'd0;
+      active_mask_overlap <= 12'd0;
+      active_mask_endcap <= 12'd0;
     end else if (copy) begin
       active_qremap <= pending_qremap;
       active_qmin <= pending_qmin;
@@ -133,6 +169,9 @@ module gms_config (
       active_thr1 <= pending_thr1;
       active_cancel_eta <= pending_cancel_eta;
       active_cancel_phi <= pending_cancel_phi;
+      active_mask_barrel <= pending_mask_barrel;
+      active_mask_overlap <= pending_mask_overlap;
+      active_mask_endcap <= pending_mask_endcap;
     end
   end
 
@@ -219,6 +258,15 @@ module gms_config (
     if (select_iso_miss) begin
       register_data = {16'd0, miss_count};
     end
+    if (select_mask_barrel) begin
+      register_data = {20'd0, pending_mask_barrel};
+    end
+    if (select_mask_overlap) begin
+      register_data = {20'd0, pending_mask_overlap};
+    end
+    if (select_mask_endcap) begin
+      register_data = {20'd0, pending_mask_endcap};
+    end
   end
 
   // Pass table accesses to the extrapolation and wait for a free cycle
@@ -258,6 +306,7 @@ module gms_config (
   assign cfg_qmin = active_qmin;
   assign cfg_cancel_eta = active_cancel_eta;
   assign cfg_cancel_phi = active_cancel_phi;
+  assign cfg_mask = {active_mask_endcap, active_mask_overlap, active_mask_barrel};
   assign core_done = done;
   assign core_read_data = read_data;
   assign table_request = request;

@@ -6,6 +6,7 @@ module gms_rank (
   input  wire         scan_en,
   input  wire [63:0]  cfg_qremap,
   input  wire [3:0]   cfg_qmin,
+  input  wire [35:0]  cfg_mask,
   input  wire         frame_valid,
   input  wire [3:0]   frame_sector,
   input  wire         frame_wrap,
@@ -26,6 +27,18 @@ module gms_rank (
 
   wire rank_clk;
 
+  // Look up the sector mask of each track finder
+  // Sector values 12 to 15 never arrive, and read as unmasked.
+  wire [2:0] finder_masked;
+
+  genvar finder;
+  generate
+    for (finder = 0; finder < 3; finder = finder + 1) begin : g_mask
+      wire [15:0] sector_mask = {4'd0, cfg_mask[12*finder+:12]};
+      assign finder_masked[finder] = sector_mask[frame_sector];
+    end
+  endgenerate
+
   // Form the sort keys
   wire [116:0] key_next;
   wire [89:0]  local_phi;
@@ -36,7 +49,7 @@ module gms_rank (
       wire [8:0] pt = frame_cand[48*i+8:48*i];
       wire [3:0] quality = frame_cand[48*i+12:48*i+9];
       wire [3:0] remapped = cfg_qremap[4*quality+:4];
-      wire       kept = (pt != 9'd0) & (remapped >= cfg_qmin);
+      wire       kept = (pt != 9'd0) & (remapped >= cfg_qmin) & ~finder_masked[i/3];
       assign key_next[13*i+12:13*i] = kept ? {remapped, pt} : 13'd0;
       assign local_phi[10*i+9:10*i] = frame_cand[48*i+31:48*i+22];
     end

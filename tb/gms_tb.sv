@@ -4,10 +4,10 @@
 
 module gms_tb;
 
-  localparam int MU_ROWS = 16384;
+  localparam int MU_ROWS = 65536;
   localparam int CALO_ROWS = 16384;
   localparam int RST_ROWS = 512;
-  localparam int OUT_ROWS = 2048;
+  localparam int OUT_ROWS = 8192;
   localparam int OP_ROWS = 4096;
   localparam int HRST_ROWS = 256;
   localparam int GROUP_ROWS = 256;
