@@ -223,11 +223,12 @@ what was found and what changed.
      - A leaf buffer of ungated registers is itself the last buffer above those registers, so on
        that reading the net from the H-tree's leaf down to it is trunk and must stay on M6 and M7.
      - high
-     - None needed. A leaf cluster is a leaf driver with its registers, as the rule report's trace
-       has taken it since run T1, so the trunk stops at the input of the H-tree's leaf for gates
-       and leaf buffers alike. The plan now says so. Clock gates with a tied enable would leave
-       their registers untimed in OpenSTA.
-     - Rule report trace (``scripts/check_rules.tcl``), run Y7 (trunk nets counted by the trace)
+     - The case holds. A leaf cluster is the registers alone, so every H-tree leaf net that reaches
+       a leaf buffer, and the root net of ``hclk``, is trunk. The flow's trunk selection and the
+       rule report's trace take these nets, the trunk passes route them on M6 and M7, and rule b
+       checks them. Above a clock gate the trunk still stops at the input of the H-tree's leaf.
+     - Rule report (``make rule-report``) and its bad input with a leaf buffer's input net on M4
+       (``make rule-report-bad``), run N1
    * - Q2
      - The plan gave 47 trunk nets of ``clk``. Seven levels with buffers on levels 1, 3, 5 and 7
        give 45: the port, the feed, the root's T and the Hs of levels 1, 3 and 5.

@@ -214,14 +214,14 @@ bank, enabled by its stage valid, with the test enable on ``scan_en``. The reado
 Floorplan
 ---------
 
-The outline is 1.4 wide to 1 tall and is sized from the synthesized netlist. The core holds the cell
-area, without the padding of the yield rules, and the six macros at 48% utilization. A margin of two
-rows above and below the core and ten sites on each side keeps the pins clear of the supply straps.
-For the netlist of run S3 (7,024.1 um2 of cells and 1,825.8 um2 of macros once logic that drives
-nothing is removed), this gives a core of 160.704 x 114.480 um and a die of 161.784 x 115.560 um, at
-48.10% utilization.
-The die size is recomputed by ``flow/floorplan.tcl`` at each synthesis, so these figures move with
-the netlist.
+The outline is 1.4 wide to 1 tall and was sized at the RTL freeze from the synthesized netlist.
+The core holds the cell area, without the padding of the yield rules, and the six macros at 48%
+utilization. A margin of two rows above and below the core and ten sites on each side keeps the
+pins clear of the supply straps. For the netlist of run S3 (7,024.1 um2 of cells and 1,825.8 um2 of
+macros once logic that drives nothing is removed), this gave a core of 160.704 x 114.480 um and a
+die of 161.784 x 115.560 um, at 48.10% utilization. ``flow/floorplan.tcl`` keeps this outline,
+which the chip's floorplan holds. The sector mask, which joined the RTL after the freeze, adds
+132.6 um2 of cells (7,156.7 um2 in run N1), so the core is now 48.82% full.
 
 .. list-table::
    :header-rows: 1
@@ -425,15 +425,17 @@ Trunk
 ^^^^^
 
 The yield rule takes as trunk every clock net from the pin down to the input of the last buffer
-above a leaf cluster, where a leaf cluster is a leaf driver with its registers. The rule report
-traces these nets in the netlist. With this tree the trunk is exactly the H-tree down to the
-inputs of the H-tree's leaves: 45 nets of ``clk`` (the port, the feed, the root's T and the Hs of
-levels 1, 3 and 5) and 2 of ``hclk``, fewer where a branch without loads is removed (43 and 2
-in run Y7). A leaf buffer
-of ungated registers is a leaf driver and belongs to its cluster, as the rule report's trace
-takes it. The nets from the H-tree's leaves
-to the leaf drivers, and from the leaf drivers to the registers, are not trunk and are routed as
-signals.
+above a leaf cluster, the registers, latches or SRAM pin on one clock net. A leaf buffer of
+ungated registers is the last buffer above them, so the H-tree's leaf net that reaches its input
+is trunk. A clock gate is not a buffer, so above a gated cluster the last buffer is the H-tree's
+leaf, and the trunk stops at that leaf's input. The flow (``flow/trunk.tcl``) and the rule report
+trace the trunk in the netlist the same way. With this tree the trunk is the H-tree down to the
+inputs of its leaves, 45 nets of ``clk`` (the port, the feed, the root's T and the Hs of levels 1,
+3 and 5) and 2 of ``hclk``, fewer where a branch without loads is removed, together with every
+leaf net of the H-tree that reaches a leaf buffer and the root net of ``hclk``, which reaches two.
+In run N1 the 107 leaf buffers of ``clk`` hang on 34 of its 128 leaf nets, and the trunk has 82
+nets: 79 of ``clk`` and 3 of ``hclk``. Only the leaf nets of the H-tree that reach clock gates and SRAM gates alone, and
+the nets from the leaf drivers to the registers, are not trunk, and they are routed as signals.
 
 Scan
 ~~~~
@@ -449,8 +451,8 @@ Routing and timing repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Signals are routed on M2 to M7. For global routing, a clock is defined on ``clk`` and ``hclk``
-whose network stops at the H-tree's leaves, so that the router takes the trunk, and only the trunk,
-as its clock nets, on M6 and M7 with double spacing (``flow/trunk.tcl``). Both the repair and the
+whose network stops at the cells below the trunk, so that the router takes the trunk, and only the
+trunk, as its clock nets, on M6 and M7 with double spacing (``flow/trunk.tcl``). Both the repair and the
 routing stage route that way. After each global route the trunk nets whose guides leave M6 and
 M7 away from their pins are counted, and detailed routing starts only from a global route without
 overflow and without such a net.

@@ -27,10 +27,12 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(call stamp,grt,flow/grt.tcl flow/trun
 route: $(BUILD)/5_route.odb
 
 $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(call stamp,route,flow/route.tcl flow/route_trunk.tcl flow/route_trunk_even.tcl \
-		flow/route_trunk_odd.tcl flow/route_detail.tcl flow/trunk.tcl flow/trunk_route.tcl flow/load.tcl flow/setup_rules.tcl)
+		flow/route_trunk_odd.tcl flow/route_trunk_leaf.tcl flow/route_detail.tcl flow/trunk.tcl flow/trunk_route.tcl \
+		flow/load.tcl flow/setup_rules.tcl)
 	$(call stage,route,5_route)
 	$(call stage,route_trunk_even,5_route_trunk_even)
 	$(call stage,route_trunk_odd,5_route_trunk_odd)
+	$(call stage,route_trunk_leaf,5_route_trunk_leaf)
 	$(call stage,route_detail,5_route_detail)
 
 # Timing ECO on the routed block

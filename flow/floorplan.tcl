@@ -37,21 +37,17 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core
-# Utilization counts cells and macros over the core, without the padding of rule 2. The die is
-# 1.4 wide to 1 tall and keeps a margin of two rows and ten sites, which holds the pins clear
-# of the supply straps.
-set utilization 0.48
-set aspect 1.4
+# The outline is the one fixed at the RTL freeze, 161.784 x 115.560 um, where the netlist of that
+# day filled 48% of the core, padding of rule 2 not counted. The chip's floorplan holds this
+# outline, so a later RTL change raises the utilization instead of moving it. The margin of two
+# rows and ten sites holds the pins clear of the supply straps.
 set row_height 0.270
 set site_width 0.054
 set margin_y [expr {2 * $row_height}]
 set margin_x [expr {10 * $site_width}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set b [expr {2 * $aspect * $margin_y + 2 * $margin_x}]
-set die_height [expr {($b + sqrt($b * $b - 4 * $aspect * (4 * $margin_x * $margin_y - $core_area))) / (2 * $aspect)}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
+set core_height [expr {424 * $row_height}]
+set core_width [expr {2976 * $site_width}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-set core_width [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set core_x0 $margin_x
 set core_y0 $margin_y

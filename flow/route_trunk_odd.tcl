@@ -1,3 +1,3 @@
-# Routing: the trunk nets of odd depth
-set trunk_parity 1
+# Routing: the trunk nets of odd depth above the leaf level
+set trunk_group 1
 source [file dirname [info script]]/route_trunk.tcl

@@ -1,14 +1,17 @@
 # Clock trunk
 
 # Find the trunk nets
-# The trunk of a clock runs from its port down to the input of each leaf driver, a buffer or
-# clock gate that drives register, latch or SRAM clock pins. The tree is traced through
-# buffers, inverters and the clock inputs of the gates, from every input port that reaches a
-# clock pin, so any buffer level or chain above the leaf drivers is trunk too.
+# The trunk of a clock runs from its port down to the input of the last buffer above each leaf
+# cluster, the registers, latches or SRAMs on one clock net. Where a buffer drives the cluster,
+# the net on that buffer's input is trunk. Where a clock gate drives it, the last buffer is the
+# one above the gate, and the gate's input net is not trunk unless it also reaches a buffer. The
+# tree is traced through buffers, inverters and the clock inputs of the gates, from every input
+# port that reaches a clock pin.
 proc trunk_nets {} {
     set block [ord::get_db_block]
     set kinds {}
     set parents {}
+    set drivers {}
     set cluster_nets {}
     foreach bterm [$block getBTerms] {
         set root [$bterm getNet]
@@ -50,6 +53,7 @@ proc trunk_nets {} {
                     }
                     if {$output ne "NULL" && ![dict exists $tree $output]} {
                         dict set tree $output $net
+                        dict set drivers $output $kind
                         lappend queue $output
                     }
                 } elseif {$clock_pin} {
@@ -65,12 +69,15 @@ proc trunk_nets {} {
 
     # Walk up from the input of each cluster's last buffer
     set found {}
-    dict for {net unused} $cluster_nets {
-        set cluster_input [dict get $parents $net]
+    dict for {cluster_net unused} $cluster_nets {
+        set cluster_input [dict get $parents $cluster_net]
         if {$cluster_input eq ""} {
             continue
         }
-        set net [dict get $parents $cluster_input]
+        set net $cluster_input
+        if {[dict get $drivers $cluster_net] eq "gate"} {
+            set net [dict get $parents $cluster_input]
+        }
         while {$net ne "" && ![dict exists $found $net]} {
             dict set found $net 1
             set net [dict get $parents $net]

@@ -8,10 +8,10 @@
 # first reads the design, so each pass needs a session of its own, apart from the global route's
 # pin access and from the routing of the other nets.
 #
-# The trunk nets of even depth below their port are routed first, with only their own windows
-# open, and those of odd depth next, with every trunk window open. A buffer's input and output
-# nets lie one level apart, so in the first pass no net can reach its pin through the window of
-# the buffer's other pin.
+# The trunk nets above the leaf level are routed first, those of even depth below their port with
+# only their own windows open and those of odd depth next, and the leaf level last, with every
+# trunk window open. A buffer's input and output nets lie one level apart, so in the first pass no
+# net can reach its pin through the window of the buffer's other pin.
 
 # Where a pin's window stops short of another trunk net's pin
 # Along the axis that separates them, the pin spans a0 to a1 and the other pin b0 to b1 beyond
@@ -34,8 +34,10 @@ proc window_cut {a0 a1 b0 b1 margin gap} {
 
 # Windows around the pins of some trunk nets
 # The rule allows a piece below M6 only inside the reach of one of its own net's pins, so where
-# the window of a pin overlaps that of another trunk net's pin, as at a buffer's input and
-# output, it is cut back as window_cut says, and a gap of obstruction stays between them.
+# the window of a pin overlaps that of any other trunk pin, as at a buffer's input and output,
+# it is cut back as window_cut says, and a gap of obstruction stays between them. Two pins of one
+# net are cut apart too: otherwise the router joins clock gates in neighbouring rows on M2 or M3,
+# a wire that is no via stack.
 proc trunk_pin_windows {nets trunk margin gap} {
     set pins {}
     foreach net $trunk {
@@ -51,7 +53,9 @@ proc trunk_pin_windows {nets trunk margin gap} {
         }
     }
     set windows {}
+    set index -1
     foreach pin $pins {
+        incr index
         lassign $pin net px0 py0 px1 py1
         if {$net ni $nets} {
             continue
@@ -60,9 +64,11 @@ proc trunk_pin_windows {nets trunk margin gap} {
         set wy0 [expr {$py0 - $margin}]
         set wx1 [expr {$px1 + $margin}]
         set wy1 [expr {$py1 + $margin}]
+        set other_index -1
         foreach other $pins {
+            incr other_index
             lassign $other other_net ox0 oy0 ox1 oy1
-            if {$other_net eq $net} {
+            if {$other_index == $index} {
                 continue
             }
             if {$ox0 - $margin >= $wx1 || $ox1 + $margin <= $wx0 || $oy0 - $margin >= $wy1 || $oy1 + $margin <= $wy0} {
@@ -90,6 +96,40 @@ proc trunk_pin_windows {nets trunk margin gap} {
         lappend windows [list $wx0 $wy0 $wx1 $wy1]
     }
     return $windows
+}
+
+# Trunk nets that reach the input of a leaf buffer
+# These are the last level of the trunk: a buffer on them drives register, latch or SRAM clock
+# pins itself.
+proc trunk_leaf_nets {trunk} {
+    set leaf {}
+    foreach net $trunk {
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pins [lmap mterm [$master getMTerms] {
+                expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : [$mterm getIoType]}
+            }]
+            if {[string match ICG* [$master getName]] || [$master isBlock] || [lsort $pins] ne {INPUT OUTPUT}} {
+                continue
+            }
+            foreach pin [$inst getITerms] {
+                if {[$pin getIoType] ne "OUTPUT" || [$pin getNet] eq "NULL"} {
+                    continue
+                }
+                foreach load [[$pin getNet] getITerms] {
+                    if {[$load getIoType] eq "INPUT" && [[$load getMTerm] getSigType] eq "CLOCK" &&
+                        ![string match ICG* [[[$load getInst] getMaster] getName]]} {
+                        dict set leaf $net 1
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $leaf]
 }
 
 # Depth of each trunk net below its clock port
@@ -269,23 +309,32 @@ proc put_guides_back {saved} {
     }
 }
 
-# Route one depth parity of the trunk alone
-# parity 0 routes the nets of even depth with only their windows open, while the others wait
-# without guides; parity 1 routes the rest with every trunk window open.
+# Route one group of the trunk alone
+# group 0 routes the nets of even depth above the leaf level with only their windows open, while
+# the others wait without guides; group 1 routes the odd ones with the windows of every net above
+# the leaf level open; group 2 routes the leaf level, the nets that reach a leaf buffer, with every
+# trunk window open. The leaf level comes last so that its many pins, whose windows lie beside the
+# H-tree's buffers, offer no way under a wire to the nets above it.
 # pin_margin: how far the lower layers stay open around each trunk pin, inside the rule's reach.
-# pin_gap: the obstruction left between the windows of two nets.
+# pin_gap: the obstruction left between the windows of two pins.
 # beside_margin: how far a closed trunk track reaches past the end of the supply shape.
 # The pass runs at most max_iterations of the router's repair. Returns the nets it routed.
-proc route_trunk_pass {trunk parity pin_margin pin_gap beside_margin max_iterations drc_report} {
+proc route_trunk_pass {trunk group pin_margin pin_gap beside_margin max_iterations drc_report} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set depths [trunk_depths $trunk]
+    set leaf {}
+    foreach net [trunk_leaf_nets $trunk] {
+        dict set leaf $net 1
+    }
     set members {}
     set open {}
     set waiting {}
     foreach net $trunk {
         dict set members $net 1
-        if {$parity == 0 && [dict get $depths $net] % 2 == 1} {
+        if {$group < 2 && [dict exists $leaf $net]} {
+            lappend waiting $net
+        } elseif {$group == 0 && [dict get $depths $net] % 2 == 1} {
             lappend waiting $net
         } else {
             lappend open $net
@@ -308,7 +357,7 @@ proc route_trunk_pass {trunk parity pin_margin pin_gap beside_margin max_iterati
     set below [llength $obstructions]
     set beside [close_tracks_beside_supply $beside_margin]
     lappend obstructions {*}$beside
-    puts "Trunk pass $parity: [llength $open] trunk nets open, [llength $waiting] waiting,\
+    puts "Trunk pass $group: [llength $open] trunk nets open, [llength $waiting] waiting,\
         [llength $saved] guides set aside, [llength $windows] pin windows open below M6,\
         $below obstructions there, [llength $beside] on trunk tracks beside supply shapes"
 
@@ -319,7 +368,7 @@ proc route_trunk_pass {trunk parity pin_margin pin_gap beside_margin max_iterati
         odb::dbObstruction_destroy $obstruction
     }
     put_guides_back $saved
-    puts "Trunk pass $parity: obstructions removed and [llength $saved] guides put back"
+    puts "Trunk pass $group: obstructions removed and [llength $saved] guides put back"
     return $open
 }
 

@@ -78,7 +78,7 @@ proc tracks_between {data low high} {
 
 # Find the clock trunk
 # The trunk of a clock runs from its port down to the input of the last buffer above each leaf
-# cluster, a buffer or clock gate that drives register, latch or SRAM clock pins. The tree is
+# cluster, the register, latch or SRAM clock pins on one net. The tree is
 # traced in the netlist through buffers, inverters and the clock inputs of the gates, from
 # every input port that reaches a clock pin. An inverter without an output is a dummy load.
 set cell_kinds {}
@@ -112,6 +112,7 @@ proc cell_kind {master} {
 # Each traced net keeps the input net of the tree cell that drives it.
 set roots {}
 set parents {}
+set drivers {}
 set cluster_nets {}
 foreach bterm [$block getBTerms] {
     set root [$bterm getNet]
@@ -139,6 +140,7 @@ foreach bterm [$block getBTerms] {
                 }
                 if {$output ne "NULL" && ![dict exists $tree $output]} {
                     dict set tree $output $net
+                    dict set drivers $output $kind
                     lappend queue $output
                 }
             } elseif {$clock_pin} {
@@ -156,14 +158,19 @@ if {![llength $roots]} {
     error "check_rules: no input port reaches a register, latch or SRAM clock pin"
 }
 
-# Collect every net above the input of each cluster's last buffer
+# Collect every net down to the input of each cluster's last buffer
+# A buffer that drives a cluster is its last buffer, so the net on its input is trunk. Above a
+# clock gate, the last buffer is the one that drives the gate.
 set trunk_set {}
-dict for {net unused} $cluster_nets {
-    set cluster_input [dict get $parents $net]
+dict for {cluster_net unused} $cluster_nets {
+    set cluster_input [dict get $parents $cluster_net]
     if {$cluster_input eq ""} {
         continue
     }
-    set net [dict get $parents $cluster_input]
+    set net $cluster_input
+    if {[dict get $drivers $cluster_net] eq "gate"} {
+        set net [dict get $parents $cluster_input]
+    }
     while {$net ne "" && ![dict exists $trunk_set $net]} {
         dict set trunk_set $net 1
         set net [dict get $parents $net]

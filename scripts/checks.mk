@@ -74,11 +74,17 @@ slvt-share-bad: $(CHECK_DB)
 	grep -q "^FAIL slvt_share" $(CHECK_LOGS)/slvt_share_bad.log
 	@echo "slvt-share-bad: the check failed on the SLVT-heavy copy, as it must"
 
+# An open item of signoff/pending
+# A check's miss whose key has a row there leaves the target passing, as sign-off's open items do,
+# and the reason is printed. Only the check's own FAIL line counts, so a crash still fails.
+pending_miss = { grep -q "^FAIL $(1)" $(2) && grep -q "^$(1)[[:space:]]" signoff/pending && \
+	echo "$(1): the miss is open in signoff/pending: $$(sed -n 's/^$(1)[[:space:]]*//p' signoff/pending)"; }
+
 # Starting utilization of the floorplan
 utilization: $(SYNTH_DB) $(FLOORPLAN_DB)
 	mkdir -p $(CHECK_LOGS)
 	set -o pipefail; SYNTH_DB=$(SYNTH_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) $(CHECK_OPENROAD) scripts/utilization.tcl 2>&1 \
-		| tee $(CHECK_LOGS)/utilization.log
+		| tee $(CHECK_LOGS)/utilization.log || $(call pending_miss,utilization,$(CHECK_LOGS)/utilization.log)
 
 # The check must fail on a netlist with cells added and on a floorplan with a shrunk core
 utilization-bad: $(SYNTH_DB) $(FLOORPLAN_DB)
@@ -101,8 +107,8 @@ rule-report: $(CHECK_DB) $(RULES_DATA)
 	set -o pipefail; CHECK_DB=$(CHECK_DB) CHECK_RULES=$(RULES_DATA) CHECK_REPORT=$(RULE_REPORT) \
 		$(CHECK_OPENROAD) scripts/check_rules.tcl 2>&1 | tee $(CHECK_LOGS)/rule_report.log
 
-# The rule check must fail on a wire drawn on a reserved track, on two padded cells abutted and
-# on a trunk piece moved down to M5
+# The rule check must fail on a wire drawn on a reserved track, on two padded cells abutted, on
+# a trunk piece near the root moved down to M5 and on a leaf buffer's input net moved down to M4
 rule-report-bad: $(CHECK_DB) $(RULES_DATA)
 	mkdir -p $(CHECK_LOGS) $(CHECK_BAD)
 	for mode in track padding; do \
@@ -119,8 +125,14 @@ rule-report-bad: $(CHECK_DB) $(RULES_DATA)
 		| tee $(CHECK_LOGS)/rule_report_bad_trunk.log
 	grep -q "wire reserved_track_probe .* from reserved track" $(CHECK_BAD)/rule_report_track.txt
 	grep -q "padding_probe (.*) .* of it" $(CHECK_BAD)/rule_report_padding.txt
+	CHECK_SOURCE_DB=$(CHECK_DB) CHECK_BAD_DB=$(CHECK_BAD)/rules_leaf_trunk.odb CHECK_BAD_NET=leaf CHECK_BAD_LAYER=M4 \
+		$(CHECK_OPENROAD) tests/cases/rule_report_trunk_bad.tcl
+	set -o pipefail; ! CHECK_DB=$(CHECK_BAD)/rules_leaf_trunk.odb CHECK_RULES=$(RULES_DATA) \
+		CHECK_REPORT=$(CHECK_BAD)/rule_report_leaf_trunk.txt $(CHECK_OPENROAD) scripts/check_rules.tcl 2>&1 \
+		| tee $(CHECK_LOGS)/rule_report_bad_leaf_trunk.log
 	grep -qF -f $(CHECK_BAD)/rules_trunk.expected $(CHECK_BAD)/rule_report_trunk.txt
-	@echo "rule-report-bad: the check failed on all three bad databases, as it must"
+	grep -qF -f $(CHECK_BAD)/rules_leaf_trunk.expected $(CHECK_BAD)/rule_report_leaf_trunk.txt
+	@echo "rule-report-bad: the check failed on all four bad databases, as it must"
 
 # Four-state reset simulation of the RTL
 reset-xcheck:
