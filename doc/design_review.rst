@@ -227,8 +227,9 @@ what was found and what changed.
        a leaf buffer, and the root net of ``hclk``, is trunk. The flow's trunk selection and the
        rule report's trace take these nets, the trunk passes route them on M6 and M7, and rule b
        checks them. Above a clock gate the trunk still stops at the input of the H-tree's leaf.
+       Rule b is not met yet: 50 pieces on 7 of 76 trunk nets (run X6), open in the pending list.
      - Rule report (``make rule-report``) and its bad input with a leaf buffer's input net on M4
-       (``make rule-report-bad``), run N1
+       (``make rule-report-bad``), runs N1 and X6
    * - Q2
      - The plan gave 47 trunk nets of ``clk``. Seven levels with buffers on levels 1, 3, 5 and 7
        give 45: the port, the feed, the root's T and the Hs of levels 1, 3 and 5.

@@ -457,7 +457,7 @@ routing stage route that way. After each global route the trunk nets whose guide
 M7 away from their pins are counted, and detailed routing starts only from a global route without
 overflow and without such a net.
 
-The trunk is routed in detail first, alone, in two passes of their own (``flow/route_trunk.tcl``
+The trunk is routed in detail first, alone, in three passes of their own (``flow/route_trunk.tcl``
 and ``flow/trunk_route.tcl``). Routed with every other net, or alone without help, it kept over
 300 pieces that the rule does not allow, nearly all of them below M6 (runs Y7 and R1 in the
 clock tree run record): via stacks that jog past the reach of their pin, track changes through
@@ -465,20 +465,25 @@ M5, and drops under supply stacks. For the trunk's passes every other net's guid
 and temporary obstructions leave the trunk only the shapes that the rule allows:
 
 - M1 to M5 are closed except within 240 nm of each open trunk pin, 16 nm inside the rule's reach
-  of 256 nm. Where two trunk nets' windows overlap, a short pin beside a long one, such as a
+  of 256 nm. Where the windows of two trunk pins overlap, a short pin beside a long one, such as a
   buffer's input beside its output, keeps its whole window, and the long pin's window starts
   40 nm beyond it, as long as 240 nm of the long pin stays outside; otherwise each window is cut
   back to 20 nm short of the line halfway between the pins. Halved, the window of the root's
-  input was too narrow beside a supply stripe for a stack of vias (run Y16).
+  input was too narrow beside a supply stripe for a stack of vias (run Y16). Two pins of one net
+  are cut apart as well, since the router otherwise joined clock gates in neighbouring rows on M2
+  or M3 (run N1).
 - On M6 and M7, each trunk track beside a supply stack's piece is closed for 100 nm past the
   piece's ends, since the trunk may not pass it at single spacing.
 
 A buffer's input and output belong to two trunk nets one level apart, and the rule counts a
-piece only against its own net's pins. The first pass therefore routes the trunk nets of even
-depth below their port with only their own windows open, while those of odd depth wait without
-guides, and the second routes the odd ones with every trunk window open. In one pass with every
-window open, the router reached some pins through the window of the buffer's other pin (run
-Y14). The obstructions are removed, the guides put back, and the database written after each
+piece only against its own net's pins. The first pass therefore routes the H-tree's nets of even
+depth below their port with only their own windows open, while the rest wait without guides, and
+the second routes the odd ones with the H-tree's windows open. In one pass with every window
+open, the router reached some pins through the window of the buffer's other pin (run Y14). The
+third routes the leaf level, the nets that reach leaf buffers, with every trunk window open. With
+the leaf level in the first two passes, H-tree nets dove under leaf wires on M5 through the
+windows of leaf pins beside the H-tree's buffers (run N2c); routed last, leaf nets can still dive
+under each other's wires (run N3). The obstructions are removed, the guides put back, and the database written after each
 pass. The router reads obstructions only when it first reads the design, so each pass has a
 session of its own, apart from the global route, whose pin access reads the design first (run
 Y12 lost its obstructions so), and from the routing of the other nets

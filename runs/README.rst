@@ -724,3 +724,55 @@ Clock tree ending at the leaf drivers, and DRC windows of release 1.1
        c 0
      - clock_tree.rst
 
+
+Release 1.4: the trunk down to the leaf buffers
+-----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What was run
+     - Result
+     - Record
+   * - N1
+     - working tree of a60c127 with the new trunk trace, 8 threads
+     - ``make place``, ``route``, ``gds`` and ``views`` in the development build, then ``signoff
+       run`` whole (-j 6)
+     - die 163.296 x 116.640 um at 47.92%; setup +8.54 ps, hold +2.33 ps (sign-off); routed with 0
+       violations; 82 trunk nets, rule b 42 on the routed database; ``SIGNOFF FAIL``: 28 passed,
+       ``die_area_um2`` 19,047 over 18,790
+     - trunk_leaf.rst
+   * - N2a to N2d
+     - working tree, trials from N1's global route, 8 threads
+     - trunk passes with the windows of one net's pins cut apart, in four arrangements
+     - see the record; N2c routed with 0 violations and rule b 42
+     - trunk_leaf.rst
+   * - N3
+     - 923f96d's trunk passes, trial from N1's global route, 8 threads
+     - the H-tree by depth parity, then the leaf level, then every net
+     - rule b 14 after the passes (3 leaf nets, the H-tree clean) and 47 routed (8 nets, 10 trunk
+       nets changed by the routing of every net); 0 router violations
+     - trunk_leaf.rst
+   * - X6
+     - 923f96d
+     - ``make signoff`` from a clean checkout and an empty build, at that one commit from start to
+       end, 99 minutes
+     - setup +38.01 ps, hold +1.78 ps at FF (W20); 0 router violations; 76 trunk nets, rule b 3
+       after the trunk passes and 50 finished (7 nets), rules a and c 0; utilization 48.82%; every
+       other project check and the views check passed; exit status 1 from the rule report
+     - release_1_4.rst
+   * - W20
+     - 923f96d
+     - whole ``signoff run --record`` inside X6
+     - ``SIGNOFF PASS gms: 27 passed``; mutants 97% and 95%, lines 100%, branches 99.7%; power
+       29.28 mW, IR drop 1.26%; DRC default draw of 41 windows clean
+     - release_1_4.rst
+   * - CI6
+     - 923f96d
+     - ``make ci`` on a clean clone with an empty HOME, beside X6 (``.ci/run``'s package step not
+       run)
+     - passed in 8 minutes: mutants, coverage, flow through placement with the floorplan checks,
+       utilization open in ``signoff/pending``, early sign-off PARTIAL with 4 passed
+     - 
