@@ -2,7 +2,8 @@ Runs
 ====
 
 Each run below was made with the flow and RTL of the commit named, on 8 threads. ``signoff.csv``
-holds the figures of run W11, written by ``signoff run --record``. WNS and TNS are
+holds the figures of run W20 for ``gms`` and of run W18 for ``gms_mask``, written by ``signoff run
+--record``. WNS and TNS are
 setup at the SS corner with 5% OCV, 10% on the SRAMs and 30 ps uncertainty, estimated from placement
 until the tree is built. The functional figures hold ``scan_en`` at 0, as sign-off's functional
 mode does; the flow figures leave it free. Area is standard cells and macros as the placer reports it.
@@ -768,6 +769,11 @@ Release 1.4: the trunk down to the leaf buffers
      - whole ``signoff run --record`` inside X6
      - ``SIGNOFF PASS gms: 27 passed``; mutants 97% and 95%, lines 100%, branches 99.7%; power
        29.28 mW, IR drop 1.26%; DRC default draw of 41 windows clean
+     - release_1_4.rst
+   * - W21
+     - 923f96d, with W20's figures in ``runs/signoff.csv``
+     - ``signoff run --release`` on X6's build
+     - ``SIGNOFF PASS gms: 28 passed``
      - release_1_4.rst
    * - CI6
      - 923f96d

@@ -53,6 +53,10 @@ Times are those of X6's logs and output files.
      - every check passed but the rule report (rule b 50) and the utilization (48.82%, open in
        ``signoff/pending``); every bad input failed; ``make signoff`` exit status 1
 
+Run W21 is ``signoff run signoff/gms.toml --release`` on X6's build, in the clone with W20's
+figures in its ``runs/signoff.csv``, with its own output folder, started at 19:39: ``SIGNOFF PASS
+gms: 28 passed`` at 19:59 (``runs/release/w21_console.txt``).
+
 Rule report
 -----------
 
