@@ -6,9 +6,11 @@ macro, with no channel around it, and connect the chip's nets to its pins. The c
 and the chip's own nets on every fourth M6 and M7 track cross the block. This note gives what the
 chip needs beyond the interface document.
 
-Every figure below names the run that made it. The release run X3 (release 1.2) built the block
-from a clean checkout and wrote the views of its ``6_final`` (``make signoff``). Earlier figures come
-from run V1, the views of F1, and from the release runs X1 and X2 (releases 1.0 and 1.1).
+Every figure below names the run that made it. The release run X6 (release 1.4) built the block
+from a clean checkout of commit 923f96d and wrote the views of its ``6_final`` (``make signoff``),
+and its sign-off W20 measured the supply. Run V1, the views of an earlier layout, found the model
+faults that the section on the timing models describes; those figures were not measured again on
+release 1.4.
 
 Views
 -----
@@ -43,7 +45,7 @@ Pins
 ----
 
 Every signal pin is a 0.024 x 0.240 um shape at the edge. Bit 0 of each bus is the one nearest
-the south-west corner. The spans are those of the V1 abstract, in um from the block's origin.
+the south-west corner. The spans are those of the X6 abstract, in um from the block's origin.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +146,7 @@ Only R0 was checked. Route over the block on the reserved tracks only, at minimu
 reserved track lies two pitches from the block's clock trunk, which runs on the middle track of
 each group of three.
 
-In the release run X3 the view check found every M6 and M7 shape of the layout (12,132 and 5,668,
+In the release run X6 the view check found every M6 and M7 shape of the layout (11,738 and 6,061,
 all 0.032 um wide) inside the obstructions, and the router's checker found no marker on a
 minimum-width wire laid on each of the 1,084 reserved tracks across the placed abstract, while one
 wire on a free track of each layer shorted against the obstruction.
@@ -153,12 +155,14 @@ Rule report
 -----------
 
 The rule report (``make rule-report``, written by ``scripts/check_rules.tcl``) is part of the
-hand-off. On the release run X3 it found all three rules kept: no shape on or too near a reserved
-track (rule a), the clock trunk, 46 nets down to 1,266 leaf clusters, on M6 and M7 on the middle
-free track with both side tracks empty, below M6 only within 256 nm of its pins (rule b), and every
-padded cell with its free sites (rule c). The report is ``runs/release/x3_rule_report.txt``. Your
-nets on the reserved tracks are therefore clear of the block's shapes, and the block's trunk keeps
-to its own tracks. On release 1.1 (X2) rule b was broken 10,261 times.
+hand-off. On the release run X6 (``runs/release/x6_rule_report.txt``) it found rules a and c kept:
+no shape on or too near a reserved track (rule a), and every padded cell with its free sites
+(rule c). The reserved tracks are therefore clear for your nets. Rule b is missed with 50
+violations. The clock trunk, 76 nets from ``clk`` and ``hclk`` down to 1,259 leaf clusters, runs on
+M6 and M7 on the middle free track with both side tracks empty, but 50 wire and via pieces of 7 of
+its nets lie below M6 more than 256 nm from the net's pins, where the rule allows none. The
+abstract's obstructions cover these pieces, and rule a shows that none of them is on or near a
+reserved track. The block is not signed off against the yield rule.
 
 Clock arrival and port timing
 -----------------------------
@@ -167,9 +171,9 @@ Every port budget of the specification counts from the mean arrival of the clock
 registers, not from the clock pin. Your tree must therefore deliver ``clk`` to the block's pin
 early by the block's own insertion delay, so that the block's registers see the clock with yours.
 The tables of this section were written by ``scripts/port_timing.py`` from the timing models of
-the release run X3.
+the release run X6.
 
-.. list-table:: Clock arrival, run X3
+.. list-table:: Clock arrival, run X6
    :header-rows: 1
 
    * - Clock
@@ -178,25 +182,25 @@ the release run X3.
      - Earliest to latest register, ps
    * - ``clk``
      - SS
-     - 229.2
-     - 192.0 to 265.3
+     - 229.3
+     - 194.3 to 275.8
    * - ``clk``
      - FF
      - 137.4
-     - 115.1 to 161.8
+     - 117.7 to 159.4
    * - ``hclk``
      - SS
-     - 89.7
-     - 78.4 to 101.6
+     - 87.7
+     - 71.2 to 98.8
    * - ``hclk``
      - FF
-     - 51.2
-     - 45.0 to 57.5
+     - 49.8
+     - 41.8 to 55.5
 
 The range is the models' clock tree path (``min_clock_tree_path`` and ``max_clock_tree_path``) for
 the rising edge.
 
-The tables below give the timing at the pins of the X3 models, counted from the mean arrival of the
+The tables below give the timing at the pins of the X6 models, counted from the mean arrival of the
 clock edge. For an input, the data must reach the pin the setup time before the capturing edge and
 stay the hold time after it (a negative hold time lets it change that much before the edge). For an
 output, the pin changes between the earliest and the latest time after the launching edge, with
@@ -204,7 +208,7 @@ output, the pin changes between the earliest and the latest time after the launc
 You add your uncertainty, and compare with the budget, which is the time that your side of the path
 may take.
 
-.. list-table:: Inputs, run X3
+.. list-table:: Inputs, run X6
    :header-rows: 1
 
    * - Interface
@@ -217,47 +221,47 @@ may take.
    * - Muon streams
      - ``clk``
      - 400
-     - 299.7
-     - -77.1
-     - 169.3
-     - -33.5
+     - 300.1
+     - -64.7
+     - 168.8
+     - -28.8
    * - Calorimeter stream
      - ``clk``
      - 500
-     - 272.5
-     - -61.5
-     - 146.3
-     - -28.4
+     - 279.3
+     - -55.2
+     - 153.3
+     - -25.3
    * - ``ro_in``
      - ``clk``
      - 350
-     - 194.6
-     - -72.5
-     - 94.5
-     - -31.2
+     - 182.5
+     - -65.1
+     - 88.7
+     - -28.1
    * - AHB-Lite
      - ``hclk``
      - 2,250
-     - 335.8
-     - -45.9
-     - 168.3
-     - -21.5
+     - 375.3
+     - -49.6
+     - 189.2
+     - -24.1
    * - ``scan_in[14:0]``
      - ``clk``
      - 400
-     - 152.8
-     - -58.7
-     - 77.9
-     - -27.5
+     - 156.5
+     - -55.3
+     - 75.4
+     - -29.3
    * - ``scan_in[15]``
      - ``hclk``
      - 2,250
-     - 108.6
-     - -61.7
-     - 55.0
-     - -31.2
+     - 83.8
+     - -40.0
+     - 42.6
+     - -21.1
 
-.. list-table:: Outputs, run X3
+.. list-table:: Outputs, run X6
    :header-rows: 1
 
    * - Interface
@@ -270,33 +274,33 @@ may take.
    * - ``ro_out``
      - ``clk``
      - 350
-     - 89.1
-     - 160.4
-     - 44.1
-     - 78.3
+     - 92.2
+     - 167.2
+     - 46.0
+     - 81.1
    * - Sorted muons
      - ``clk``
      - 450
-     - 81.2
-     - 223.6
-     - 38.2
-     - 110.0
+     - 75.6
+     - 225.8
+     - 36.5
+     - 110.8
    * - AHB-Lite
      - ``hclk``
      - 2,250
-     - 103.7
-     - 146.4
-     - 53.0
-     - 72.3
+     - 97.6
+     - 148.9
+     - 50.4
+     - 73.1
    * - ``scan_out``
      - ``clk``
      - 450
-     - 93.5
-     - 231.7
-     - 47.3
-     - 127.7
+     - 105.4
+     - 256.1
+     - 53.9
+     - 151.2
 
-.. list-table:: Asynchronous reset, run X3
+.. list-table:: Asynchronous reset, run X6
    :header-rows: 1
 
    * - Port
@@ -305,16 +309,16 @@ may take.
      - Setup at FF, ps
    * - ``rst_n``
      - ``clk``
-     - 72.4
-     - 36.5
+     - 53.4
+     - 27.7
 
-For example, a calorimeter input that arrives 500 ps after the edge leaves 998 - 30 - 500 - 272.5
-= 195.5 ps of setup margin at SS. A muon input at its 400 ps budget leaves 998 - 30 - 400 - 299.7 =
-268.3 ps. Every input holds for at least 21.5 ps less than the edge at FF, more than the 8 ps hold
+For example, a calorimeter input that arrives 500 ps after the edge leaves 998 - 30 - 500 - 279.3
+= 188.7 ps of setup margin at SS. A muon input at its 400 ps budget leaves 998 - 30 - 400 - 300.1 =
+267.9 ps. Every input holds for at least 21.1 ps less than the edge at FF, more than the 8 ps hold
 uncertainty.
 
 ``rst_n`` is asynchronous and enters a two-stage synchronizer. The models give it a setup time
-only (72.4 ps at SS and 36.5 ps at FF, run X3), counted like the others from the clock. The block's own
+only (53.4 ps at SS and 27.7 ps at FF, run X6), counted like the others from the clock. The block's own
 constraints bound it to one core period from the pin instead, which ignores clock latency and
 cannot be written as a Liberty arc, so bound the wire on your side in the same way.
 
@@ -343,19 +347,19 @@ own capacitance included.
 
 The models carry no OCV, because ``write_timing_model`` ignores derates. Apply your derate to the
 model as to any cell. It scales the clock-to-output arcs as flat timing with 5% OCV does (within
-0.01 ps in run V1), but not the setup and hold times of the inputs, which were then up to 27.9 ps
-optimistic at SS and 15.3 ps at FF (run V1). Allow that margin at the inputs, or time the block flat
+0.01 ps in run X6), but not the setup and hold times of the inputs, which were then up to 19.7 ps
+optimistic at SS and 10.8 ps at FF (run X6). Allow that margin at the inputs, or time the block flat
 from ``gms.v`` and the SPEF.
 
 ``make check-views`` times the models in a wrapper with the netlist's ports and compares every port's
 setup and hold slack, rise and fall, with flat timing of ``gms.v`` on the same corner's SPEF, under
-the same constraints. In runs V1, X1, X2 and X3 the 5,726 slacks agreed within 0.001 ps at both corners. The check
+the same constraints. In run X6 the 5,726 slacks agreed within 0.001 ps at both corners. The check
 allows 1 ps. Both sides are timed by one engine on the same parasitics, so they can part only where
 the model's tables are interpolated, and 1 ps is an eighth of the 8 ps hold uncertainty. The model
 faults met while the views were made are far larger: in run V1 a model written with the 5 fF load
 in its constraints counted that load twice (32 ps on ``gm_first``), and the slowest clock-to-output
-used for hold was 7 to 24 ps optimistic. In run V1 no port path passed an SRAM, so the port figures do not rest on the SRAMs'
-typical-only models.
+used for hold was 7 to 24 ps optimistic. In run V1 no port path passed an SRAM, so the port figures
+did not rest on the SRAMs' typical-only models; this was not checked on release 1.4.
 
 Readout bus
 -----------
@@ -378,10 +382,11 @@ x 7.140 um (left edges). Inside the block they join M8 straps, M5 straps and the
 Static IR drop is shared between the block and the chip, because the drop of your grid to the M9
 pins adds to the block's own. The block's share is 2.5% of the supply on each rail (15.8 mV at
 0.63 V), measured from its M9 pins at the workload's power. If you sign off the chip at 5%, your
-grid has the other 2.5% to the pins. Sign-off of the release run X3 (W11) measured the block's
-static drop at 1.35% on ``VDD`` (9.43 mV) and 1.26% on ``VSS`` (8.85 mV) at 29.2 mW, with each rail
-fed over its 15 M9 pins. These figures are estimates, since they rest on the stated power of the SRAMs
-(4 mW a bank and 1.5 mW a table) and on their typical-only models.
+grid has the other 2.5% to the pins. Sign-off of the release run X6 (W20) measured the block's
+static drop at 1.26% on ``VDD`` (8.83 mV) and 1.21% on ``VSS`` (8.45 mV) at 29.3 mW, with each rail
+fed over its 15 M9 pins; its analysis takes the percentages of a 0.70 V supply. These figures are
+estimates, since they rest on the stated power of the SRAMs (4 mW a bank and 1.5 mW a table) and on
+their typical-only models.
 
 Scan
 ----
@@ -396,41 +401,36 @@ writes the list of every chain's flops in order to ``build/gms/scan_chains.txt``
      - Clock
      - Flops
      - Output
-   * - 0
+   * - 0, 6, 8 to 10, 12 to 14
      - ``clk``
-     - 656
-     - as shifted in
+     - 657
+     - inverted
    * - 1
      - ``clk``
-     - 649
+     - 661
      - inverted
-   * - 2, 3, 5 to 7, 10, 11
-     - ``clk``
-     - 652
-     - as shifted in
-   * - 4, 12, 13
+   * - 2
      - ``clk``
      - 653
      - inverted
-   * - 8
+   * - 3, 5, 7, 11
      - ``clk``
-     - 654
+     - 656
      - as shifted in
-   * - 9, 14
+   * - 4
      - ``clk``
-     - 651
-     - inverted
+     - 658
+     - as shifted in
    * - 15
      - ``hclk``, then ``clk``
-     - 102, lockup latch, 550
+     - 102, lockup latch, 554
      - as shifted in
 
 Every scan flop has only an inverted output, so a chain inverts the data once for each flop, and a
 chain of odd length delivers the complement. Chain 15 starts with the ``hclk`` flops and continues
 into ``clk`` flops behind the lockup latch ``scan_lockup_15``, clocked by ``hclk``. You must
 therefore pulse ``clk`` and ``hclk`` with one waveform, in phase, during shift, as ``gms_shift.sdc``
-states. The chains are those of the release run X3's placement, whose chain list is identical to
-X2's, which were those of P7 and of X1.
+states. The chains are those of the release run X6's placement (``build/gms/scan_chains.txt``).
 
 Resets
 ------

@@ -198,7 +198,7 @@ cancellation and therefore drops no other candidate, also in the pair of sectors
 sorted, merged, extrapolated or sent, and it does not count in ``ISO_MISS``. When all 36 bits are set,
 every crossing is sent as eight empty muons.
 
-With every mask bit 0, which is the reset value, the outputs are exactly those of release 1.2.
+With every mask bit 0, which is the reset value, no sector is masked.
 
 Phi scaling
 ~~~~~~~~~~~

@@ -520,21 +520,17 @@ only if hold to or from every register below it keeps the margin. A session with
 keeps only the hold swaps under which setup keeps 2 ps and no driven pin exceeds 304 ps. SLVT cells are held under 28%. The stage stops unless the detailed
 router left no violation and every net has its wire. New or resized cells would need the detailed
 router again, which on this block reroutes every net instead of the changed ones.
+
 Sector mask ECO
 ---------------
 
-Release 1.3 is release 1.2 with the sector mask (interface document, Sector mask), added as a
-functional ECO on release 1.2's routed database. The RTL and flow scripts of release 1.2 stay as
-they are, and ``make`` still builds release 1.2 from them. Everything that the ECO adds lies in
-``eco/``, and its sign-off configuration is ``signoff/gms_mask.toml``.
+This section describes release 1.3, whose ECO scripts and make rules run at commit 1981bbe. From
+release 1.4 the RTL holds the mask, which the interface document defines (Sector mask).
 
-The specification gains three registers, ``MASK_BARREL``, ``MASK_OVERLAP`` and ``MASK_ENDCAP`` at
-0x12C, 0x130 and 0x134, whose bit *s* masks sector *s* of that track finder. They belong to the
-pending set, reset to 0 with the core, and are copied to the active set by a commit at the next
-accepted ``mu_first``. The three candidates of a masked sector get the sort key 0 where the quality
-cut drops a candidate, so they cancel nothing and are never sent. With every bit 0 the block
-behaves exactly as release 1.2, whose bench passes unchanged on the patched RTL. The addresses
-0x118, 0x11C and 0x128 stay outside the map.
+Release 1.3 is release 1.2 with the sector mask, added as a functional ECO on release 1.2's routed
+database. Everything that the ECO adds lies in ``eco/``, and its sign-off configuration is
+``signoff/gms_mask.toml``. With every mask bit 0 the block behaved exactly as release 1.2, whose
+bench passed unchanged on the patched RTL.
 
 Starting point
 ~~~~~~~~~~~~~~

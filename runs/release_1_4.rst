@@ -107,6 +107,19 @@ X6's ``5_3_trunk.odb`` in the working tree, with the same script). The routing o
 changed 6 of the 76 trunk nets, and all six left pieces beyond their pins' reach. The trials that
 led here are in ``trunk_leaf.rst``.
 
+Integration notes
+-----------------
+
+The integration notes' figures of release 1.4 were read from X6's build after the run:
+
+- the clock arrival and port timing tables: ``scripts/port_timing.py --views build/gms/views
+  --arrivals build/gms/logs/views_ss.log build/gms/logs/views_ff.log --run X6`` (exit status 0);
+- the shape counts and the router check of the reserved tracks: ``build/gms/logs/check_views.log``;
+- the pin spans and the M9 straps: the pin shapes of ``build/gms/views/gms.lef``, read by a one-off
+  script, which matched the figures that the notes gave before;
+- the scan chains: ``build/gms/scan_chains.txt``;
+- the IR drop on each rail: W20's ``ir/VDD.log`` and ``ir/VSS.log``.
+
 Open items
 ----------
 
